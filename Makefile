@@ -40,7 +40,8 @@ define stage
 	fi
 endef
 
-.PHONY: views synth floorplan place ci-flow bench clean ci model-check floorplan-check early fourstate-check
+.PHONY: views synth floorplan place cts grt route finish ci-flow bench clean ci model-check \
+	floorplan-check early fourstate-check scan-check clock-check signoff
 
 # run-time views of the SRAM
 # The kit's LEF has no antenna data, so every input gets a gate area and the router can repair
@@ -68,6 +69,19 @@ place: floorplan
 	$(call stage,3_place,$(COMMON) $(CONSTRAINTS) $(BUILD_DIR)/2_floorplan.odb flow/scripts/place.tcl \
 	    flow/ptc/scan.tcl,$(OPENROAD) flow/scripts/place.tcl)
 
+cts: place
+	$(call stage,4_cts,$(COMMON) $(CONSTRAINTS) $(BUILD_DIR)/3_place.odb flow/scripts/cts.tcl \
+	    flow/ptc/clock.tcl,$(OPENROAD) flow/scripts/cts.tcl)
+
+grt: cts
+	$(call stage,5_1_grt,$(COMMON) $(CONSTRAINTS) $(BUILD_DIR)/4_cts.odb flow/scripts/grt.tcl,$(OPENROAD) flow/scripts/grt.tcl)
+
+route: grt
+	$(call stage,5_route,$(COMMON) $(CONSTRAINTS) $(BUILD_DIR)/5_1_grt.odb flow/scripts/route.tcl,$(OPENROAD) flow/scripts/route.tcl)
+
+finish: route
+	$(call stage,6_final,$(COMMON) $(BUILD_DIR)/5_route.odb flow/scripts/finish.tcl flow/scripts/gds.py,$(OPENROAD) flow/scripts/finish.tcl)
+
 ci-flow: place
 
 # own checks
@@ -88,6 +102,33 @@ floorplan-check: place
 early: place
 	signoff run signoff/ptc.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff-early
 
+# clock tree, measured on the final layout with sign-off's extracted parasitics
+SIGNOFF_OUT ?= build/signoff/ptc
+CHECK_DIR ?= build/checks
+SPEF = $(foreach corner,slow fast typical,--spef $(corner)=$(SIGNOFF_OUT)/parasitics/$(corner).spef)
+
+clock-check:
+	@mkdir -p $(CHECK_DIR)
+	python3 checks/clock_tree.py $(BUILD_DIR)/6_final.odb $(SPEF) --report $(CHECK_DIR)/clock_tree.rpt
+	BUILD_DIR=$(CHECK_DIR) CLOCK_TREE_DB=$(BUILD_DIR)/4_cts.odb openroad -no_init -exit -threads $(THREADS) \
+	    tests/cases/clock_delayed_sink.tcl
+	@if python3 checks/clock_tree.py $(CHECK_DIR)/clock_delayed_sink.odb --corners slow \
+	    --report $(CHECK_DIR)/clock_delayed_sink.rpt; then \
+	    echo "clock tree check passed a delayed sink"; exit 1; \
+	else echo "clock tree check fails the delayed sink, as it must"; fi
+
+# scan chains, shifted through on the final netlist
+CHAINS = $(BUILD_DIR)/reports/3_place_scan_chains.rpt
+
+scan-check:
+	@mkdir -p $(CHECK_DIR)
+	python3 checks/scan/run.py $(BUILD_DIR)/6_final.v $(CHAINS) --build $(CHECK_DIR)/scan
+	python3 tests/cases/scan_mutant.py swap $(CHAINS) $(CHECK_DIR)/scan_swapped.rpt
+	python3 checks/scan/run.py $(BUILD_DIR)/6_final.v $(CHECK_DIR)/scan_swapped.rpt \
+	    --build $(CHECK_DIR)/scan_swap --expect-fail
+	python3 tests/cases/scan_mutant.py skip $(BUILD_DIR)/6_final.v $(CHAINS) $(CHECK_DIR)/scan_skipped.v
+	python3 checks/scan/run.py $(CHECK_DIR)/scan_skipped.v $(CHAINS) --build $(CHECK_DIR)/scan_skip --expect-fail
+
 # continuous integration
 ci:
 	signoff run signoff/ptc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
@@ -95,6 +136,13 @@ ci:
 	$(MAKE) ci-flow floorplan-check early
 
 # sign-off
+# Every stage from the synthesis on, the whole sign-off run, then the own checks. A failing
+# sign-off verdict does not stop the own checks, and the target fails at the end.
+signoff: finish
+	signoff run signoff/ptc.toml --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
+	$(MAKE) fourstate-check floorplan-check clock-check scan-check
+	@exit $$(cat $(SIGNOFF_OUT).status)
+
 bench:
 	signoff run signoff/ptc.toml --only design,bench --out build/signoff-bench
 

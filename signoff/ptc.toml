@@ -60,3 +60,35 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/r7_road_address_reset.patch"
 fails = "bench"
+
+# scan stitched at placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement, so the RTL's scan ports are unread inputs and tied outputs"
+
+# SRAM pins that no cell can drive within the Liberty's 0.04 ns
+[[timing.macro_pin]]
+name = ["u_strip_buffer/*/u_macro/addr0*", "u_strip_buffer/*/u_macro/addr1*", "u_strip_buffer/*/u_macro/wmask0*",
+        "u_road_bank/*/u_macro/addr0*", "u_road_bank/*/u_macro/addr1*", "u_road_bank/*/u_macro/wmask0*"]
+reason = "the SRAM Liberty asks for a 0.04 ns transition at the address and mask pins, which no sky130hd cell meets over the macro's own pin capacitance; the SDC holds them to the design's 0.75 ns"
+
+# crossings from the link domain and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hit_link.live_reg", "u_hit_link.full_reg", "u_hit_link.last_gray", "u_hit_link.gaps_gray"]
+reason = "live and full are single bits, last and the gap count are Gray-coded and step by one; each bit passes two flops in the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_hit_link.first"]
+to = ["u_cluster_in.first_tag"]
+gated_by = ["u_cluster_in.u_live_sync.q"]
+reason = "first is steady from four link edges before live rises, and the core loads it only while its synchronized copy of live is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through its own two-flop synchronizer and assertion-synchronized chain"

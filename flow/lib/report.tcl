@@ -93,3 +93,11 @@ proc check_macros {} {
         error "no macro found"
     }
 }
+
+# Insertion delay and skew of each clock at the slow corner, from the timer's own report
+proc report_clock_tree {name} {
+    set file [report_file $name.clock.rpt]
+    report_clock_latency -include_internal_latency -scenes slow > $file
+    report_clock_skew -scenes slow >> $file
+    puts [exec grep -E {latency$|skew$} $file]
+}

@@ -1,0 +1,322 @@
+# Kasese-PTC core clock trunk
+
+# The core clock pin sits at the south-west corner and most sinks lie in the middle band, up to
+# 3.5 mm away. The stock tree builder gave 3.8 to 5.4 ns of insertion delay there, so we build the
+# whole core tree ourselves with a fixed number of stages to every sink:
+#
+#   pin, clkinv_16 root and centre, clkinv_16 branches and taps, clock gate (or a clkbuf_4 for
+#   ungated sinks), clkbuf_16 leaves, registers and macro clock pins
+#
+# A clkbuf_16 costs about 0.5 ns a stage at ss and a clkinv_16 about 0.3 ns, so the trunk is made
+# of inverters, an even number of them. The gate is the slowest stage, so each leaf serves up to
+# 40 sinks to keep the gate's load small. The clkbuf_4 of the ungated sinks comes near the gate's
+# delay. Groups are found by k-means on placed positions, which is deterministic here.
+
+set trunk_inverter sky130_fd_sc_hd__clkinv_16
+set direct_buffer sky130_fd_sc_hd__clkbuf_4
+set leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set trunk_stage_um 2400.0
+set gates_per_tap 10
+set taps_per_branch 4
+set leaf_sinks 40
+set leaf_span 300.0
+set tap_span 600.0
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc pin_position {iterm} {
+  set box [$iterm getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc is_clock_gate {inst} {
+  return [string match *sdlclkp* [[$inst getMaster] getName]]
+}
+
+# Groups of at most SIZE points {object x y} and SPAN um of half perimeter, returned as
+# {x y objects} for each group
+proc cluster {points size span} {
+  set count [expr {[llength $points] / 3}]
+  set groups [expr {max(1, int(ceil(double($count) / $size)))}]
+  if {$groups == 1 && $count > 1 && [point_span $points] > $span} {
+    set groups 2
+  }
+
+  # seeds spread along the longer side
+  set xs [lmap {object x y} $points { set x }]
+  set ys [lmap {object x y} $points { set y }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis [lmap {object x y} $points { list $object $x $y }]]
+  set centres {}
+  for {set g 0} {$g < $groups} {incr g} {
+    set point [lindex $sorted [expr {int(($g + 0.5) * $count / $groups)}]]
+    lappend centres [lindex $point 1] [lindex $point 2]
+  }
+
+  for {set pass 0} {$pass < 20} {incr pass} {
+    array unset members
+    foreach {object x y} $points {
+      set best 0
+      set best_distance 1e30
+      set g 0
+      foreach {cx cy} $centres {
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $g
+          set best_distance $distance
+        }
+        incr g
+      }
+      lappend members($best) $object $x $y
+    }
+    set moved {}
+    for {set g 0} {$g < $groups} {incr g} {
+      if {![info exists members($g)]} {
+        lappend moved {*}[lrange $centres [expr {2 * $g}] [expr {2 * $g + 1}]]
+        continue
+      }
+      set sx 0.0
+      set sy 0.0
+      foreach {object x y} $members($g) {
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set n [expr {[llength $members($g)] / 3}]
+      lappend moved [expr {$sx / $n}] [expr {$sy / $n}]
+    }
+    if {$moved eq $centres} {
+      break
+    }
+    set centres $moved
+  }
+
+  # k-means does not bound a group, so one over half as large again, or too wide, is split.
+  set result {}
+  for {set g 0} {$g < $groups} {incr g} {
+    if {![info exists members($g)]} {
+      continue
+    }
+    set n [expr {[llength $members($g)] / 3}]
+    if {$groups > 1 && ($n > 1.5 * $size || ($n > 1 && [point_span $members($g)] > $span))} {
+      lappend result {*}[cluster $members($g) $size $span]
+    } else {
+      lappend result [lindex $centres [expr {2 * $g}]] [lindex $centres [expr {2 * $g + 1}]] \
+        [lmap {object x y} $members($g) { set object }]
+    }
+  }
+  return $result
+}
+
+proc point_span {points} {
+  set xs [lmap {object x y} $points { set x }]
+  set ys [lmap {object x y} $points { set y }]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc place_clock_cell {master_name name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [dbu [expr {$x - [um [$master getWidth]] / 2}]] [dbu $y]
+  $inst setPlacementStatus PLACED
+  lappend ::clock_cells $inst
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A new cell at X Y between DRIVER_NET and the pins LOADS; returns the cell
+proc insert_clock_cell {master_name name x y driver_net loads} {
+  set cell [place_clock_cell $master_name $name $x $y]
+  set net [clock_net $name]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$inst findITerm $pin_name] connect $net
+  }
+  [$cell findITerm A] connect $driver_net
+  foreach pin {X Y} {
+    set output [$cell findITerm $pin]
+    if {$output ne "NULL"} {
+      $output connect $net
+    }
+  }
+  return $cell
+}
+
+proc input_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# One leaf buffer for each group of at most leaf_sinks sinks of NET, fed by DRIVER_CELL or, for
+# each further group, by a clone of it beside the leaf. Returns the drivers.
+proc add_leaves {driver_cell net} {
+  set points {}
+  foreach iterm [input_pins $net] {
+    lappend points $iterm {*}[pin_position $iterm]
+  }
+  set drivers {}
+  set index 0
+  foreach {x y loads} [cluster $points $::leaf_sinks $::leaf_span] {
+    if {$index == 0} {
+      set driver $driver_cell
+      set group_net $net
+    } else {
+      set driver [odb::dbInst_create [ord::get_db_block] [$driver_cell getMaster] [$driver_cell getName]_clone_$index]
+      lappend ::clock_cells $driver
+      foreach iterm [$driver_cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$driver findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set group_net [clock_net [$net getName]_clone_$index]
+      foreach pin {GCLK X} {
+        if {[$driver findITerm $pin] ne "NULL"} {
+          [$driver findITerm $pin] connect $group_net
+        }
+      }
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        set pin_name [[$iterm getMTerm] getName]
+        $iterm disconnect
+        [$inst findITerm $pin_name] connect $group_net
+      }
+    }
+    $driver setLocation [dbu [expr {$x - 10.0}]] [dbu $y]
+    $driver setPlacementStatus PLACED
+    insert_clock_cell $::leaf_buffer [$group_net getName]_leaf $x $y $group_net [input_pins $group_net]
+    lappend drivers $driver
+    incr index
+  }
+  return $drivers
+}
+
+proc build_trunk {clock_name} {
+  set ::clock_cells {}
+  set block [ord::get_db_block]
+  set root_net [$block findNet $clock_name]
+
+  # gates and ungated sinks
+  set gates {}
+  set ungated {}
+  foreach iterm [input_pins $root_net] {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      $inst swapMaster [[ord::get_db] findMaster $::gate_cell]
+      lappend gates $inst
+    } else {
+      lappend ungated $iterm {*}[pin_position $iterm]
+    }
+  }
+
+  # ungated sinks take a clkbuf_4 in place of a gate
+  set index 0
+  foreach {x y loads} [cluster $ungated $::leaf_sinks $::leaf_span] {
+    lappend gates [insert_clock_cell $::direct_buffer ${clock_name}_direct_$index $x $y $root_net $loads]
+    incr index
+  }
+  set ungated_groups $index
+
+  # Gates are cloned so that each drives one leaf beside it.
+  set tap_loads {}
+  foreach cell $gates {
+    set output [expr {[$cell findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
+    set input [expr {$output eq "GCLK" ? "CLK" : "A"}]
+    foreach driver [add_leaves $cell [[$cell findITerm $output] getNet]] {
+      set iterm [$driver findITerm $input]
+      lappend tap_loads $iterm {*}[pin_position $iterm]
+    }
+  }
+
+  # taps and branches
+  set taps {}
+  set index 0
+  foreach {x y loads} [cluster $tap_loads $::gates_per_tap $::tap_span] {
+    set cell [insert_clock_cell $::trunk_inverter ${clock_name}_tap_$index $x $y $root_net $loads]
+    lappend taps [$cell findITerm A] $x $y
+    incr index
+  }
+  set branches {}
+  set index 0
+  foreach {x y loads} [cluster $taps $::taps_per_branch 1e9] {
+    set cell [insert_clock_cell $::trunk_inverter ${clock_name}_branch_$index $x $y $root_net $loads]
+    lappend branches [$cell findITerm A] $x $y
+    incr index
+  }
+
+  # trunk from the pin to the centre of the branches
+  # It runs north along the west edge, clear of the macro rows, then east in the middle band.
+  set centre_x 0.0
+  set centre_y 0.0
+  foreach {iterm x y} $branches {
+    set centre_x [expr {$centre_x + $x / ([llength $branches] / 3)}]
+    set centre_y [expr {$centre_y + $y / ([llength $branches] / 3)}]
+  }
+  set pin [lindex [[$block findBTerm $clock_name] getBPins] 0]
+  set pin_x [um [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]]
+  set start_y [expr {[um [[$block getCoreArea] yMin]] + 5.0}]
+  set rise [expr {$centre_y - $start_y}]
+  set length [expr {$rise + abs($centre_x - $pin_x)}]
+
+  # With the branches and taps, the count of inverters before a gate must be even.
+  set stages [expr {max(1, int(ceil($length / $::trunk_stage_um)))}]
+  if {$stages % 2} {
+    incr stages
+  }
+  set loads [lmap {iterm x y} $branches { set iterm }]
+  for {set i [expr {$stages - 1}]} {$i >= 0} {incr i -1} {
+    set distance [expr {$i * $length / ($stages - 1 > 0 ? $stages - 1 : 1)}]
+    if {$stages == 1} {
+      set distance 0.0
+    }
+    if {$distance <= $rise} {
+      set x $pin_x
+      set y [expr {$start_y + $distance}]
+    } else {
+      set x [expr {$pin_x + ($centre_x > $pin_x ? 1 : -1) * ($distance - $rise)}]
+      set y $centre_y
+    }
+    set cell [insert_clock_cell $::trunk_inverter ${clock_name}_trunk_$i $x $y $root_net $loads]
+    set loads [list [$cell findITerm A]]
+  }
+  if {[llength [input_pins $root_net]] != 1} {
+    error "$clock_name still drives [llength [input_pins $root_net]] pins besides the trunk root"
+  }
+  puts [format "Clock tree of %s: %d trunk stages over %.0f um, %d branches, %d taps, %d gates and %d ungated groups, %d cells added or cloned" \
+    $clock_name $stages $length [expr {[llength $branches] / 3}] [expr {[llength $taps] / 3}] \
+    [expr {[llength $tap_loads] / 3 - $ungated_groups}] $ungated_groups [llength $::clock_cells]]
+  return $::clock_cells
+}
+
+# Gated nets below a clock that keeps its stock tree
+proc gated_nets {clock_name} {
+  set nets {}
+  foreach iterm [input_pins [[ord::get_db_block] findNet $clock_name]] {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      $inst swapMaster [[ord::get_db] findMaster $::gate_cell]
+      lappend nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  return $nets
+}
