@@ -4,7 +4,7 @@
 # 3.5 mm away. The stock tree builder gave 3.8 to 5.4 ns of insertion delay there, so we build the
 # whole core tree ourselves with a fixed number of stages to every sink:
 #
-#   pin, clkinv_16 root and centre, clkinv_16 branches and taps, clock gate (or a clkbuf_4 for
+#   pin, clkinv_16 root and two centres, clkinv_16 branches and taps, clock gate (or a clkbuf_4 for
 #   ungated sinks), clkbuf_16 leaves, registers and macro clock pins
 #
 # A clkbuf_16 costs about 0.5 ns a stage at ss and a clkinv_16 about 0.3 ns, so the trunk is made
@@ -264,13 +264,24 @@ proc build_trunk {clock_name} {
     incr index
   }
 
-  # trunk from the pin to the centre of the branches
+  # two centre inverters, each driving half of the branches
+  # One inverter for all branches took 0.85 ns at ss, with 0.6 to 0.8 pF of wire.
+  set centres {}
+  set index 0
+  set half [expr {int(ceil([llength $branches] / 3 / 2.0))}]
+  foreach {x y loads} [cluster $branches $half 1e9] {
+    set cell [insert_clock_cell $::trunk_inverter ${clock_name}_centre_$index $x $y $root_net $loads]
+    lappend centres [$cell findITerm A] $x $y
+    incr index
+  }
+
+  # trunk from the pin to the centres
   # It runs north along the west edge, clear of the macro rows, then east in the middle band.
   set centre_x 0.0
   set centre_y 0.0
-  foreach {iterm x y} $branches {
-    set centre_x [expr {$centre_x + $x / ([llength $branches] / 3)}]
-    set centre_y [expr {$centre_y + $y / ([llength $branches] / 3)}]
+  foreach {iterm x y} $centres {
+    set centre_x [expr {$centre_x + $x / ([llength $centres] / 3)}]
+    set centre_y [expr {$centre_y + $y / ([llength $centres] / 3)}]
   }
   set pin [lindex [[$block findBTerm $clock_name] getBPins] 0]
   set pin_x [um [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]]
@@ -278,17 +289,14 @@ proc build_trunk {clock_name} {
   set rise [expr {$centre_y - $start_y}]
   set length [expr {$rise + abs($centre_x - $pin_x)}]
 
-  # With the branches and taps, the count of inverters before a gate must be even.
-  set stages [expr {max(1, int(ceil($length / $::trunk_stage_um)))}]
+  # With the centres, branches and taps, the count of inverters before a gate must be even.
+  set stages [expr {max(2, int(ceil($length / $::trunk_stage_um)) + 1)}]
   if {$stages % 2} {
     incr stages
   }
-  set loads [lmap {iterm x y} $branches { set iterm }]
-  for {set i [expr {$stages - 1}]} {$i >= 0} {incr i -1} {
-    set distance [expr {$i * $length / ($stages - 1 > 0 ? $stages - 1 : 1)}]
-    if {$stages == 1} {
-      set distance 0.0
-    }
+  set loads [lmap {iterm x y} $centres { set iterm }]
+  for {set i [expr {$stages - 2}]} {$i >= 0} {incr i -1} {
+    set distance [expr {$i * $length / ($stages - 1)}]
     if {$distance <= $rise} {
       set x $pin_x
       set y [expr {$start_y + $distance}]
@@ -319,4 +327,48 @@ proc gated_nets {clock_name} {
     }
   }
   return $nets
+}
+
+# A leaf whose sinks see the clock early steps down to a smaller buffer or a delay cell, one step
+# a pass, until the sinks' spread at ss is within TARGET ns or nothing changes.
+proc balance_leaves {target} {
+  set sizes {
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+  }
+  set leaves {}
+  foreach cell $::clock_cells {
+    if {[string match *_leaf [$cell getName]]} {
+      lappend leaves $cell
+    }
+  }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    estimate_parasitics -placement
+    set latest 0.0
+    set earliest 1e9
+    array unset arrival
+    foreach cell $leaves {
+      set arrival($cell) 0.0
+      foreach iterm [input_pins [[$cell findITerm X] getNet]] {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set time [get_property $pin arrival_max_rise]
+        set arrival($cell) [expr {max($arrival($cell), $time)}]
+      }
+      set latest [expr {max($latest, $arrival($cell))}]
+      set earliest [expr {min($earliest, $arrival($cell))}]
+    }
+    set changed 0
+    foreach cell $leaves {
+      set size [lsearch $sizes [[$cell getMaster] getName]]
+      if {$arrival($cell) < $latest - $target && $size >= 0 && $size < [llength $sizes] - 1} {
+        $cell swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+        incr changed
+      }
+    }
+    puts [format "Clock balance pass %d: leaves %.3f to %.3f ns, %d made smaller" $pass $earliest $latest $changed]
+    if {$changed == 0} {
+      break
+    }
+  }
 }

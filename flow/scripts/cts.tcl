@@ -29,9 +29,10 @@ source $rc_estimates
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
-estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
+balance_leaves 0.45
+estimate_parasitics -placement
 report_clock_tree 4_cts_tree
 report_timing_summary 4_cts_tree
 
