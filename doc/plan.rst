@@ -438,44 +438,47 @@ Clock tree
 ----------
 
 The core clock enters at the south-west corner and most of its sinks lie in the centre and the
-east. The farthest are at the north-east road bank macro. Its capture banks are about 3.3 mm
-from the pin (Manhattan distance) and its ``clk1`` pin, which sits near its east end, about
-3.5 mm. The stock tree builder gives about 1.1 ns/mm with clkbuf_8, which is 3.6 to 3.9 ns over
-that distance before OCV. That misses the specification's 3.5 ns limit.
+east, up to 3.5 mm away. The stock tree builder, run on the placed design, gave 5.2 to 6.7 ns of
+insertion delay and 1.5 ns of skew at ss, against the specification's 3.5 ns and 0.7 ns. We
+therefore build the whole core clock tree ourselves (``flow/ptc/clock.tcl``), with the same
+stages to every sink:
 
-We therefore place our own trunk of clkbuf_16 on wide met3 and met4, as a small tree from the
-pin to six taps: the two halves of each macro row, the array in the centre and the east end. The
-tree builder works only below the taps. Clock gates are cloned for each local bank and placed
-beside their tap. The CTS target is 3.2 ns of insertion delay and 0.5 ns of skew at ss with OCV,
-which leaves margin to the limits of 3.5 ns and 0.7 ns. Our insertion-delay script measures both
-on the layout, macro clock pins included.
+========================== ===================== ============================================
+Level                      Cell                  Placement
+========================== ===================== ============================================
+Root                       clkinv_16             at the pin
+Centres (2)                clkinv_16             centre of each half of the branches
+Branches (6)               clkinv_16             centre of up to 4 taps
+Taps (24)                  clkinv_16             centre of up to 10 gates
+Gates (144)                sdlclkp_4             one clone beside each leaf
+Ungated groups (17)        clkbuf_4              in place of a gate, for registers and macro
+                                                 clock pins with no gate
+Leaves (161)               clkbuf_16 or smaller  centre of up to 40 sinks within 300 um
+========================== ===================== ============================================
 
-The trunk runs about 2.05 mm from the pin to the array tap and about 3.0 to 3.2 mm to the
-north-east and east-end taps. A clkbuf_16 stage has about 0.3 ns of intrinsic delay, and the
-spacing is therefore set for delay rather than slew. The estimates below come from the ss
-Liberty with lumped wire loads (0.15 fF/um on met4).
+A clkbuf_16 stage takes about 0.5 ns at ss and a clkinv_16 stage about 0.3 ns, so everything
+above the gates is an inverter, four of them to every gate. The gate is the weak cell of the
+path. Each gate is therefore cloned, so that it drives one leaf placed beside it, and the
+leaves carry the load of the registers. The 76 gates of the core clock in the RTL became 144. The first centre
+inverter was a single one, which drove 0.6 to 0.8 pF of branch wiring in 0.85 ns. Two centres
+took 0.4 ns off the latest sink.
 
-================================================ ============ ============ ============
-Path to the farthest gated bank                  Length       Stages       ns at ss
-================================================ ============ ============ ============
-Trunk, clkbuf_16 about every 1 mm                3.0 mm       3            1.38
-Cloned gate at the tap (sdlclkp_4), driving      0.4 mm                    0.64
-the wire to its bank
-One clkbuf_8 leaf level for a bank of 32 flops                1            0.52
-Total                                                                      2.53
-With 5% OCV                                                                2.66
-================================================ ============ ============ ============
+Groups at every level are found by k-means on the placed positions, which is deterministic. A
+group that holds more than one and a half times its size, or is too wide, is split again. After
+the tree is built, a leaf whose sinks see the clock early steps down to a smaller buffer or a
+clkdlybuf4s delay cell, one step a pass, until the sinks' spread at ss is within 0.45 ns. The
+macro clock pins, which share a leaf with few other sinks, are the ones that need the delay
+cells.
 
-The macro clock pins have no gate but two clkbuf_8 levels, about 2.25 ns with OCV. The target of
-3.2 ns leaves about 0.55 ns for detours, slew and the extracted wire resistance. With a trunk
-stage every 500 um instead, the same path comes to 3.18 ns before OCV and 3.34 ns with it, over
-the target, which is why we use the longer stages. The nearest sinks, in the south-west half of
-the strip buffer 0.6 to 1.1 mm from the pin, are padded by the tree builder to the same
-insertion delay.
+Our own clock tree check (``checks/clock_tree.py``) measures the late arrival at every register
+and macro clock pin of each clock, in one OpenSTA session for each corner and mode. It fails
+over 3.5 ns of insertion delay or 0.7 ns of skew at ss. The figures of the runs are in the run
+records.
 
 The link clock tree is small. Its sinks are the hit link in the west and the strip buffer's
 write registers and ``clk0`` pins in the south channel, at most about 2 mm from its pin, and
-no limit applies to its insertion delay beyond the timing of the hit link ports.
+no limit applies to its insertion delay beyond the timing of the hit link ports. The stock tree
+builder serves it.
 
 Power grid
 ----------

@@ -7,6 +7,19 @@ foreach file [lsort [glob flow/lib/*.tcl]] {
 
 load_stage 5_route
 
+# net names
+# The clock tree's own cells share their names with the nets they drive, which a Verilog reader
+# such as Yosys refuses, so those nets take a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+            error "net $name cannot be renamed"
+        }
+    }
+}
+
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
