@@ -105,7 +105,8 @@ early: place
 # clock tree, measured on the final layout with sign-off's extracted parasitics
 SIGNOFF_OUT ?= build/signoff/ptc
 CHECK_DIR ?= build/checks
-SPEF = $(foreach corner,slow fast typical,--spef $(corner)=$(SIGNOFF_OUT)/parasitics/$(corner).spef)
+SPEF = --spef slow=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef --spef fast=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef \
+	--spef typical=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef
 
 clock-check:
 	@mkdir -p $(CHECK_DIR)
@@ -138,8 +139,11 @@ ci:
 # sign-off
 # Every stage from the synthesis on, the whole sign-off run, then the own checks. A failing
 # sign-off verdict does not stop the own checks, and the target fails at the end.
+SIGNOFF_FLAGS ?=
+
 signoff: finish
-	signoff run signoff/ptc.toml --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
+	status=0; signoff run signoff/ptc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
+	    echo $$status > $(SIGNOFF_OUT).status
 	$(MAKE) fourstate-check floorplan-check clock-check scan-check
 	@exit $$(cat $(SIGNOFF_OUT).status)
 

@@ -29,9 +29,9 @@ tools, and none of them is kept in the repository. The targets that build them a
 Outline and pins
 ----------------
 
-The core is about 2,466 um by 1,644 um, with a 10 um margin on each side for pins and supply
-feeds. The exact outline is fixed at RTL freeze from the synthesized netlist, and its figures
-are filled in from the sign-off run.
+The die is 2,493.20 um by 1,670.08 um and the core 2,472.96 um by 1,648.32 um, with a margin of
+about 10 um on each side for pins and supply feeds. The outline was computed from the
+synthesized netlist at the RTL freeze (Interface, RTL freeze) and stays fixed for both revisions.
 
 Ports are grouped by edge as the Plan, Floorplan, lists them: the hit link and ``clk_link`` on
 the west edge beside the strip buffer row, the cluster link at the centre of the north edge, the

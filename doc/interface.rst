@@ -266,3 +266,25 @@ hit_ready output              12.5 ns before clk_link            both
 
 The budgets of clu_ready and hit_ready are our own, half the period of their clock. Every output
 is driven straight from a register.
+
+RTL freeze
+----------
+
+We propose to freeze the RTL at commit 0ec8d8e, the last commit that changed ``rtl/``. The first
+full pass through the layout (run3) called for no further RTL change. From the freeze on, the RTL
+changes only for a reason found in a report, a review or a failing test.
+
+======================================== ===========================================================
+Item                                     Value at the freeze
+======================================== ===========================================================
+Synthesized netlist                      41,348 cells without buffers and ties, 4,754 flip-flops,
+                                         84 clock gates, 349,827 um2 of standard cells
+Macros                                   8 sky130_sram_1kbyte_1rw1r_32x256_8, 1,525,700 um2
+Starting utilization                     46.01% of the core
+Core                                     2,472.96 um by 1,648.32 um, 3:2, at (10.12, 10.88) um
+Die                                      2,493.20 um by 1,670.08 um
+======================================== ===========================================================
+
+The outline is computed by the floorplan stage from the synthesized netlist, snapped to the site
+(0.46 um) and row (2.72 um) grid, with a margin of 10.12 um at the sides and 10.88 um at the top
+and bottom for the pins and supply feeds. Both revisions keep it.

@@ -1,16 +1,17 @@
 # Kasese-PTC core clock trunk
 
 # The core clock pin sits at the south-west corner and most sinks lie in the middle band, up to
-# 3.5 mm away. The stock tree builder gave 3.8 to 5.4 ns of insertion delay there, so we build the
+# 3.5 mm away. The stock tree builder gave 5.2 to 6.7 ns of insertion delay there, so we build the
 # whole core tree ourselves with a fixed number of stages to every sink:
 #
 #   pin, clkinv_16 root and two centres, clkinv_16 branches and taps, clock gate (or a clkbuf_4 for
 #   ungated sinks), clkbuf_16 leaves, registers and macro clock pins
 #
 # A clkbuf_16 costs about 0.5 ns a stage at ss and a clkinv_16 about 0.3 ns, so the trunk is made
-# of inverters, an even number of them. The gate is the slowest stage, so each leaf serves up to
-# 40 sinks to keep the gate's load small. The clkbuf_4 of the ungated sinks comes near the gate's
-# delay. Groups are found by k-means on placed positions, which is deterministic here.
+# of inverters, an even number of them. The gate is the slowest stage, so it drives only its leaf.
+# A leaf serves at most 28 sinks, which keeps the clock pins' slew under 150 ps at tt once the
+# wires are extracted (40 gave up to 200 ps). The clkbuf_4 of the ungated sinks comes near the
+# gate's delay. Groups are found by k-means on placed positions, which is deterministic here.
 
 set trunk_inverter sky130_fd_sc_hd__clkinv_16
 set direct_buffer sky130_fd_sc_hd__clkbuf_4
@@ -19,7 +20,7 @@ set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set trunk_stage_um 2400.0
 set gates_per_tap 10
 set taps_per_branch 4
-set leaf_sinks 40
+set leaf_sinks 28
 set leaf_span 300.0
 set tap_span 600.0
 
@@ -40,9 +41,9 @@ proc is_clock_gate {inst} {
   return [string match *sdlclkp* [[$inst getMaster] getName]]
 }
 
-# Groups of at most SIZE points {object x y} and SPAN um of half perimeter, returned as
-# {x y objects} for each group
-proc cluster {points size span} {
+# Groups of about SIZE points {object x y} and at most SPAN um of half perimeter, returned as
+# {x y objects} for each group. A group may exceed SIZE by the factor SLACK.
+proc cluster {points size span {slack 1.5}} {
   set count [expr {[llength $points] / 3}]
   set groups [expr {max(1, int(ceil(double($count) / $size)))}]
   if {$groups == 1 && $count > 1 && [point_span $points] > $span} {
@@ -98,15 +99,15 @@ proc cluster {points size span} {
     set centres $moved
   }
 
-  # k-means does not bound a group, so one over half as large again, or too wide, is split.
+  # k-means does not bound a group, so one that is too large or too wide is split again.
   set result {}
   for {set g 0} {$g < $groups} {incr g} {
     if {![info exists members($g)]} {
       continue
     }
     set n [expr {[llength $members($g)] / 3}]
-    if {$groups > 1 && ($n > 1.5 * $size || ($n > 1 && [point_span $members($g)] > $span))} {
-      lappend result {*}[cluster $members($g) $size $span]
+    if {$groups > 1 && ($n > $slack * $size || ($n > 1 && [point_span $members($g)] > $span))} {
+      lappend result {*}[cluster $members($g) $size $span $slack]
     } else {
       lappend result [lindex $centres [expr {2 * $g}]] [lindex $centres [expr {2 * $g + 1}]] \
         [lmap {object x y} $members($g) { set object }]
@@ -177,7 +178,7 @@ proc add_leaves {driver_cell net} {
   }
   set drivers {}
   set index 0
-  foreach {x y loads} [cluster $points $::leaf_sinks $::leaf_span] {
+  foreach {x y loads} [cluster $points $::leaf_sinks $::leaf_span 1.0] {
     if {$index == 0} {
       set driver $driver_cell
       set group_net $net
@@ -231,7 +232,7 @@ proc build_trunk {clock_name} {
 
   # ungated sinks take a clkbuf_4 in place of a gate
   set index 0
-  foreach {x y loads} [cluster $ungated $::leaf_sinks $::leaf_span] {
+  foreach {x y loads} [cluster $ungated $::leaf_sinks $::leaf_span 1.0] {
     lappend gates [insert_clock_cell $::direct_buffer ${clock_name}_direct_$index $x $y $root_net $loads]
     incr index
   }
@@ -329,13 +330,15 @@ proc gated_nets {clock_name} {
   return $nets
 }
 
-# A leaf whose sinks see the clock early steps down to a smaller buffer or a delay cell, one step
-# a pass, until the sinks' spread at ss is within TARGET ns or nothing changes.
+# The driver of a leaf whose sinks see the clock early steps down to a weaker gate, buffer or
+# delay cell, one step a pass, until the sinks' spread at ss is within TARGET ns or nothing
+# changes. The leaf itself stays a clkbuf_16, so that the clock pins keep sharp edges.
 proc balance_leaves {target} {
-  set sizes {
-    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
-    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
-    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+  set steps(gate) {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+  set steps(buffer) {
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
   }
   set leaves {}
   foreach cell $::clock_cells {
@@ -360,13 +363,15 @@ proc balance_leaves {target} {
     }
     set changed 0
     foreach cell $leaves {
-      set size [lsearch $sizes [[$cell getMaster] getName]]
-      if {$arrival($cell) < $latest - $target && $size >= 0 && $size < [llength $sizes] - 1} {
-        $cell swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+      set driver [[[[$cell findITerm A] getNet] getFirstOutput] getInst]
+      set kind [expr {[is_clock_gate $driver] ? "gate" : "buffer"}]
+      set step [lsearch $steps($kind) [[$driver getMaster] getName]]
+      if {$arrival($cell) < $latest - $target && $step >= 0 && $step < [llength $steps($kind)] - 1} {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $steps($kind) [expr {$step + 1}]]]
         incr changed
       }
     }
-    puts [format "Clock balance pass %d: leaves %.3f to %.3f ns, %d made smaller" $pass $earliest $latest $changed]
+    puts [format "Clock balance pass %d: leaves %.3f to %.3f ns, %d drivers made weaker" $pass $earliest $latest $changed]
     if {$changed == 0} {
       break
     }

@@ -60,6 +60,7 @@ set tie_high {sky130_fd_sc_hd__conb_1 HI}
 set tie_low {sky130_fd_sc_hd__conb_1 LO}
 set pass_buffer {sky130_fd_sc_hd__buf_4 A X}
 set port_buffer sky130_fd_sc_hd__buf_4
+set read_buffer sky130_fd_sc_hd__buf_4
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 

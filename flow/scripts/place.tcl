@@ -28,6 +28,37 @@ global_placement {*}$place_options
 # The chains are rewired in the database directly, so parasitics are estimated only after.
 stitch_scan_chains $report_dir/3_place_scan_chains.rpt
 
+# SRAM read data
+# A read pin may drive only 27.6 fF, and the placer can leave its first buffer hundreds of um
+# away, where the extracted wire broke that limit in run3. Each read pin in use gets a buffer
+# right at its edge, kept out of later repair.
+set block [ord::get_db_block]
+set read_buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+        set name [$net getName]
+        insert_buffer -buffer_cell $read_buffer -net [get_nets $name] -location [list $x $y] \
+            -buffer_name read_buffer -net_name read_data
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                [$load getInst] setDoNotTouch 1
+                lappend read_buffers [$load getInst]
+            }
+        }
+    }
+}
+puts "SRAM read pins buffered: [llength $read_buffers]"
+
 # port buffers
 # They come after stitching, because scan_out only reaches its chain there.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
