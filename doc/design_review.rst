@@ -80,9 +80,11 @@ recorded as passing, and a layout check or run that does not exist yet is marked
        and 5% OCV give 3.72 ns against the specification's 3.5 ns. The tree is frozen before the
        78 MHz ECO.
      - medium
-     - Own clkbuf_16 trunk to taps at each macro row half, the array and the east end, gates
-       cloned at the taps, CTS target 3.2 ns with OCV (Plan, Clock tree)
-     - CTS run with our insertion-delay script at ss (planned)
+     - Own tree from the pin to every sink. The trunk became clkinv_16 stages, since clkbuf_16
+       stages took 0.5 ns each, and gates are cloned beside their leaves rather than at the
+       taps (Plan, Clock tree)
+     - ``checks/clock_tree.py`` in make signoff: 2.69 to 3.27 ns and 0.58 ns of skew at ss on
+       run3's extracted layout
    * - C1
      - With up to 0.7 ns of skew the stage budget is about 9.9 ns, not 10.5 ns. The unit table
        sums to about 36,000 cells.
@@ -174,8 +176,8 @@ recorded as passing, and a layout check or run that does not exist yet is marked
        target.
      - medium
      - Trunk stages about 1 mm apart, which gives 2.53 ns, or 2.66 ns with OCV (Plan, Clock
-       tree)
-     - CTS run with our insertion-delay script (planned)
+       tree). As built, a clkinv_16 root drives the 2.2 mm run to two centre inverters.
+     - As R8
    * - D5
      - At ss a scan flop (sdfxtp_1) driving 5 to 12 fF has 0.75 to 0.83 ns clock to output, not
        0.65 ns, and its setup is 0.43 ns. The stage budget is then about 9.75 ns.

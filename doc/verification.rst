@@ -117,10 +117,12 @@ Project checks
        macro orientations and rows, strap extents, scan chains and their clocks, signal routing
        layers.
      - exists
-   * - Scan shift simulation
-     - A pattern shifted through each chain of the final netlist arrives at its ``scan_out``
-       after the chain's length.
-     - planned
+   * - ``checks/scan/run.py`` (Verilator)
+     - A different pseudo-random pattern is shifted into each of the eight chains of the final
+       netlist at once. Each ``scan_out`` must return it delayed by exactly the chain's length,
+       and after that many shifts every flop must hold the bit that the stitch report's order
+       predicts. A report with two flops swapped and a netlist with one flop skipped must fail.
+     - exists, in make signoff
    * - ``checks/fourstate/run.py`` (Icarus)
      - No control output (``clu_ready``, ``hit_ready``, ``trg_valid``, ``trg_readback``) is
        unknown after both resets from an all-X start, nor after each reset alone in
@@ -128,9 +130,12 @@ Project checks
        cannot elaborate the kit's SRAM model. A patch that takes the reset off ``trg_valid``
        makes it fail.
      - exists, in CI
-   * - Insertion delay and skew
-     - ``clk_core`` at ss with OCV, macro clock pins included, against 3.5 ns and 0.7 ns.
-     - planned
+   * - ``checks/clock_tree.py``
+     - Late arrival at every register and macro clock pin of each clock, in one OpenSTA session
+       for each corner and mode, with sign-off's extracted parasitics. ``clk_core`` at ss must
+       stay within 3.5 ns of insertion delay and 0.7 ns of skew. A database with one macro
+       clock pin behind four delay cells must fail.
+     - exists, in make signoff
 
 Each of these fails when it cannot run, when a file or report section is missing, or when a line
 cannot be parsed.
@@ -149,10 +154,9 @@ landing whose bench passes and coverage from the RTL freeze on. It also runs the
 global placement, ``signoff run --early`` on the placed database and the floorplan check. ``make
 signoff`` rebuilds the block from a clean checkout and runs the whole sign-off and the project
 checks, outside CI. Items that do not yet pass stand in ``signoff/pending`` (the command
-takes one list) with their figure and reason. ``make ci`` exists and runs coverage and mutants
-already; the ``make signoff`` target is planned.
+takes one list) with their figure and reason.
 
-At present the model, its unit tests, the vectors, the bench with its 12 runs, coverage (100% of
-lines and branches), mutants (27 of 30 and 19 of 20 in control logic) and the floorplan check
-run in CI. The gate-level runs wait for a final netlist, and the remaining project checks and the
-whole sign-off run are planned.
+The model, its unit tests, the vectors, the bench with its 12 runs, coverage, mutants, the
+four-state check and the floorplan check run in CI. The gate-level runs, the scan and clock tree
+checks and the whole sign-off run are part of ``make signoff``. The bench's throughput and
+latency figures are measured by sign-off itself as goals, so no own script repeats them.

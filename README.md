@@ -9,55 +9,67 @@ and sends one trigger word nine cycles later. The ports, formats and rules are i
 [doc/interface.rst](doc/interface.rst), and the plan with its floorplan and clocking in
 [doc/plan.rst](doc/plan.rst).
 
-![Placed block, run1](runs/ptc_placed.png)
+![Routed block, run3](runs/ptc_routed.png)
 
-The picture shows run1 after placement: the road bank's four macros along the north edge
-(mirrored), the strip buffer's four along the south edge and the standard cells between them.
+The picture shows run3 after routing: the road bank's four macros along the north edge
+(mirrored), the strip buffer's four along the south edge, and the routed standard cells of the
+middle band. Our own core clock tree is drawn alone in [runs/ptc_clock.png](runs/ptc_clock.png):
+the trunk leaves the south-west pin northwards, turns east in the middle band and splits into
+branches, taps and leaves.
 
-**The block is not signed off.** The flow ends at placement so far; clock tree, routing, GDS
-and the whole `signoff` run are the next milestone.
+**The block is not signed off.** run3, the first pass from synthesis to GDS (commit 8a741db),
+passed 24 of the sign-off checks, DRC, LVS, antennas, routing, slack, equivalence and IR drop
+among them, and failed the clock-pin slew, the SRAM read-pin capacitance, two fault patches that
+no longer applied and the first record. The fixes are in, and run4 is their check. What is open
+stands in `signoff/pending` and below.
 
 ## Targets and results
 
-All timing is at ss, 1.60 V, 100 C with 5% OCV (10% on the macros) and hold at ff, -40 C, 1.95 V.
-Placement figures use ideal clocks and estimated wires.
+All timing is at ss, 1.60 V, 100 C with 5% OCV (10% on the macros) and hold at ff, -40 C, 1.95 V,
+from sign-off's own extraction unless a row says otherwise. The design has one level, so its flat
+timing is the top's own timing.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, first stepping | 13.333 ns, slack >= 0 | WNS +0.417 ns after placement | run2, 7ade49a |
-| Core clock, second stepping | 12.820 ns, slack >= 0 | WNS -0.096 ns, TNS -0.41 ns after placement | run2, 7ade49a |
-| Hold, fast corner | >= 0 | +0.070 ns after placement | run2, 7ade49a |
-| Scan shift | 40 ns | WNS +10.63 ns after placement | run2, 7ade49a |
+| Core clock, first stepping | 13.333 ns, slack >= 0 | WNS +0.587 ns (sign-off, every corner and mode) | run3, 8a741db |
+| Core clock, second stepping | 12.820 ns, slack >= 0 | -0.232 ns at global route; the 78 MHz ECO is the next milestone | run3, 8a741db |
+| Hold | >= 0 | +0.041 ns at ff | run3, 8a741db |
+| Scan shift | 40 ns | WNS +7.78 ns | run3, 8a741db |
+| Insertion delay, skew | 3.5 ns, 0.7 ns at ss | 3.265 ns, 0.575 ns (`checks/clock_tree.py`) | run3, 8a741db |
+| Clock-pin slew | 150 ps at tt | 660.7 ps, 1,323 pins over: fixed for run4 | run3, 8a741db |
 | Throughput | 1 cluster per core cycle | 100% (`FIGURE cluster_rate_pct`) | bench, workload run |
 | Latency | at most 12 core cycles | 9 cycles | bench, workload run |
 | Size | planned 38,000 cells | 41,348 cells at ROADS = 12 (without buffers and ties) | run1 synthesis |
-| Outline | 3:2 at 46% starting utilization | core 2472.96 x 1648.32 um, 46.01% | run1, floorplan check |
-| Insertion delay, skew | 3.5 ns, 0.7 ns | not built yet | |
-| Static IR drop | 3% per rail | 0.64% VPWR, 0.65% VGND, OpenROAD estimate on a trial floorplan, not the sign-off figure | trial floorplan |
+| Outline | 3:2 at 46% starting utilization | core 2472.96 x 1648.32 um, die 2493.20 x 1670.08 um, 46.01% | run1, floorplan check |
+| Static IR drop | 3% per rail | 0.55% (8.8 mV), fed at the met5 strap ends | run3, 8a741db |
+| Power | none | 104.5 mW, 68.7 mW of it the macros' stated 6 mW each plus Liberty | run3, 8a741db |
 | Coverage | 90% lines and branches | 100% and 100% | bench |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | bench |
-| Routing, antennas, DRC, LVS | clean | not run | |
-
-The design has one level, so its flat timing is the top's own timing.
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run3 |
+| Routing, antennas, DRC, LVS | clean | clean | run3, 8a741db |
+| Scan chains | 8, shifted through | 8 chains, 4,753 flops pass (`checks/scan/run.py`) | run3, 8a741db |
 
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the
 bench, coverage and mutants through `signoff`, the model's tests, synthesis, floorplan and
-placement, the four-state reset check, the floorplan and scan check (and shows that it fails on a mutated floorplan) and
-`signoff run --early` on the placed database.
+placement, the four-state reset check, the floorplan and scan-order check (and shows that it
+fails on a mutated floorplan) and `signoff run --early` on the placed database.
 
 | Command | What it does |
 |---|---|
 | `make ci` | everything that CI runs, about 25 minutes on 8 threads |
-| `make synth`, `make floorplan`, `make place` | the flow stages into build/ptc/, each rerun only when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages into build/ptc/, each rerun only when its inputs' content changes |
+| `make signoff THREADS=8` | every stage to GDS, the whole `signoff run`, then the own checks; about 75 minutes |
 | `make bench` | the bench through `signoff` |
 | `make model-check` | the reference model's tests |
-| `make floorplan-check` | our floorplan and scan check on the placed database |
+| `make floorplan-check` | our floorplan and scan-order check on the placed database |
 | `make fourstate-check` | our four-state Icarus check that no control output is unknown after a reset |
+| `make clock-check` | our insertion delay and skew check on the final layout, and its failing case |
+| `make scan-check` | our scan shift simulation through all eight chains, and its failing cases |
 | `make early` | `signoff run --early` on the placed database |
 
-`THREADS` (default 4) pins the thread count, so that runs repeat exactly.
+`THREADS` (default 4) pins the thread count, so that runs repeat exactly. The release figures
+come from `THREADS=8`.
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang,
 Verilator, Icarus Verilog, KLayout, and Python 3 with pytest. The PDK is sky130A under
@@ -72,7 +84,7 @@ Verilator, Icarus Verilog, KLayout, and Python 3 with pytest. The PDK is sky130A
 | model/ | the Python reference model, its tests and the generator of the bench's vectors |
 | constraints/ | SDC for the modes `func` and `shift`, and the flow's own |
 | flow/ | the Tcl flow: settings in flow/ptc/setup.tcl, stage scripts in flow/scripts/, floorplan, grid and scan in flow/ptc/ |
-| checks/ | our own floorplan and scan check and the four-state reset check |
+| checks/ | our own checks: floorplan and scan order, four-state reset, scan shift, clock tree insertion and skew |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | tests/ | bench vectors (cases/), the review-finding fault patches (faults/) |
 | doc/ | interface, plan, integration notes, verification plan, design review |
@@ -80,8 +92,8 @@ Verilator, Icarus Verilog, KLayout, and Python 3 with pytest. The PDK is sky130A
 
 ## Open
 
-- Clock tree, timing repair, routing, GDS and the whole sign-off run are not done yet.
-- Placed timing misses the 78 MHz period by 0.096 ns in the sorter's merge (run2 above).
+- run4 must show that the clock-pin slew and the SRAM read-pin capacitance are fixed, and record
+  the sign-off figures in runs/signoff.csv.
+- The 78 MHz revision (12.820 ns) is the next milestone: -0.232 ns at global route in run3.
 - Three mutants survive that nothing at the ports can show (signoff/pending).
-- Our own scripts for the scan shift simulation and the clock-tree insertion and skew are not
-  written yet. The four-state reset check (`make fourstate-check`, Icarus) exists and runs in CI.
+- gray_to_binary is written twice, in the cluster input and the hit link.
