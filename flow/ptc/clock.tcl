@@ -366,8 +366,18 @@ proc balance_leaves {target} {
       set driver [[[[$cell findITerm A] getNet] getFirstOutput] getInst]
       set kind [expr {[is_clock_gate $driver] ? "gate" : "buffer"}]
       set step [lsearch $steps($kind) [[$driver getMaster] getName]]
-      if {$arrival($cell) < $latest - $target && $step >= 0 && $step < [llength $steps($kind)] - 1} {
+      if {$arrival($cell) >= $latest - $target || $step < 0} {
+        continue
+      }
+      if {$step < [llength $steps($kind)] - 1} {
         $driver swapMaster [[ord::get_db] findMaster [lindex $steps($kind) [expr {$step + 1}]]]
+        incr changed
+      } elseif {$kind eq "gate"} {
+        # The weakest gate is still early, so a buffer goes between it and the leaf, and
+        # steps on from there.
+        lassign [pin_position [$cell findITerm A]] x y
+        insert_clock_cell [lindex $steps(buffer) 0] [$cell getName]_trim $x $y \
+          [[$cell findITerm A] getNet] [list [$cell findITerm A]]
         incr changed
       }
     }
