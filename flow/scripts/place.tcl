@@ -51,11 +51,15 @@ foreach inst [$block getInsts] {
             -buffer_name read_buffer -net_name read_data
         foreach load [[$iterm getNet] getITerms] {
             if {[$load isInputSignal]} {
-                [$load getInst] setDoNotTouch 1
                 lappend read_buffers [$load getInst]
             }
         }
     }
+}
+# Supplies first, since global_connect leaves a dont-touch cell alone.
+global_connect
+foreach buffer $read_buffers {
+    $buffer setDoNotTouch 1
 }
 puts "SRAM read pins buffered: [llength $read_buffers]"
 
