@@ -32,6 +32,11 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 balance_leaves 0.45
+# The balancing swapped cells of other widths in place, so the whole tree is legalized again
+# with the rest of the design below.
+foreach cell $::clock_cells {
+    $cell setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 report_clock_tree 4_cts_tree
 report_timing_summary 4_cts_tree
