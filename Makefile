@@ -41,7 +41,7 @@ define stage
 endef
 
 .PHONY: views synth floorplan place cts grt route finish ci-flow bench clean ci model-check \
-	floorplan-check early fourstate-check scan-check clock-check signoff
+	floorplan-check early fourstate-check scan-check clock-check signoff pictures
 
 # run-time views of the SRAM
 # The kit's LEF has no antenna data, so every input gets a gate area and the router can repair
@@ -129,6 +129,12 @@ scan-check:
 	    --build $(CHECK_DIR)/scan_swap --expect-fail
 	python3 tests/cases/scan_mutant.py skip $(BUILD_DIR)/6_final.v $(CHAINS) $(CHECK_DIR)/scan_skipped.v
 	python3 checks/scan/run.py $(CHECK_DIR)/scan_skipped.v $(CHAINS) --build $(CHECK_DIR)/scan_skip --expect-fail
+
+# layout pictures for runs/, made by flow/scripts/picture.py from the final DEF
+pictures:
+	klayout -zz -rd def=$(BUILD_DIR)/6_final.def -rd out=runs/ptc_routed.png -r flow/scripts/picture.py
+	klayout -zz -rd def=$(BUILD_DIR)/6_final.def -rd out=runs/ptc_clock.png -rd 'nets=clk_core.*' \
+	    -r flow/scripts/picture.py
 
 # continuous integration
 ci:

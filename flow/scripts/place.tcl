@@ -31,7 +31,7 @@ stitch_scan_chains $report_dir/3_place_scan_chains.rpt
 # SRAM read data
 # A read pin may drive only 27.6 fF, and the placer can leave its first buffer hundreds of um
 # away, where the extracted wire broke that limit in run3. Each read pin in use gets a buffer
-# right at its edge, kept out of later repair.
+# right at its edge, and the short net between them is kept out of later repair.
 set block [ord::get_db_block]
 set read_buffers {}
 foreach inst [$block getInsts] {
@@ -56,10 +56,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# Supplies first, since global_connect leaves a dont-touch cell alone.
 global_connect
 foreach buffer $read_buffers {
-    $buffer setDoNotTouch 1
+    [[$buffer findITerm A] getNet] setDoNotTouch 1
 }
 puts "SRAM read pins buffered: [llength $read_buffers]"
 
