@@ -38,6 +38,12 @@ read_constraints
 # antennas
 # The SRAM inputs carry gate area only in our copy of the LEF, so long nets into them are
 # repaired too. The margin covers the difference between the router's and the deck's count.
+# The SRAM read nets were kept out of timing repair only, and may take a diode.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect

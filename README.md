@@ -67,6 +67,7 @@ fails on a mutated floorplan) and `signoff run --early` on the placed database.
 | `make clock-check` | our insertion delay and skew check on the final layout, and its failing case |
 | `make scan-check` | our scan shift simulation through all eight chains, and its failing cases |
 | `make early` | `signoff run --early` on the placed database |
+| `make pictures` | the layout pictures in runs/ from the final DEF (`flow/scripts/picture.py`) |
 
 `THREADS` (default 4) pins the thread count, so that runs repeat exactly. The release figures
 come from `THREADS=8`.
