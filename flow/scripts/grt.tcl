@@ -45,6 +45,16 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 repair_antennas -iterations 5 -ratio_margin 30
+
+# repair with the diodes
+# A net can take dozens of diodes, which slowed some edges past 0.75 ns at ss in run4, so slew
+# and capacitance are repaired once more with the diodes in place.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file 5_1_grt_congestion_diodes.rpt]
 check_placement -verbose
 global_connect
 check_supplies
