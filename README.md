@@ -9,19 +9,22 @@ and sends one trigger word nine cycles later. The ports, formats and rules are i
 [doc/interface.rst](doc/interface.rst), and the plan with its floorplan and clocking in
 [doc/plan.rst](doc/plan.rst).
 
-![Routed block, run3](runs/ptc_routed.png)
+![Routed block, run4](runs/ptc_routed.png)
 
-The picture shows run3 after routing: the road bank's four macros along the north edge
+The picture shows run4 after routing: the road bank's four macros along the north edge
 (mirrored), the strip buffer's four along the south edge, and the routed standard cells of the
 middle band. Our own core clock tree is drawn alone in [runs/ptc_clock.png](runs/ptc_clock.png):
 the trunk leaves the south-west pin northwards, turns east in the middle band and splits into
-branches, taps and leaves.
+centres, branches, taps and leaves. Both pictures come from `make pictures`
+(`flow/scripts/picture.py`).
 
-**The block is not signed off.** run3, the first pass from synthesis to GDS (commit 8a741db),
-passed 24 of the sign-off checks, DRC, LVS, antennas, routing, slack, equivalence and IR drop
-among them, and failed the clock-pin slew, the SRAM read-pin capacitance, two fault patches that
-no longer applied and the first record. The fixes are in, and run4 is their check. What is open
-stands in `signoff/pending` and below.
+**The block is not signed off.** run4 (commit cfdea2b, a fresh clone built from an empty folder
+with `make signoff THREADS=8`) reached GDS and passed 28 sign-off checks, DRC, LVS, routing,
+antennas, slack, equivalence, gate-level runs, crossings and IR drop among them. It failed
+electrical (slew on nets with late antenna diodes, one SRAM read pin at 30.8 fF) and clocks (ten
+link clock pins at 182 ps at tt). Both stand in `signoff/pending` with their figures; the flow
+changes that address them are committed and have not yet been through sign-off. Our own checks
+all passed in run4 and each failed its bad input.
 
 ## Targets and results
 
@@ -31,22 +34,23 @@ timing is the top's own timing.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, first stepping | 13.333 ns, slack >= 0 | WNS +0.587 ns (sign-off, every corner and mode) | run3, 8a741db |
-| Core clock, second stepping | 12.820 ns, slack >= 0 | -0.232 ns at global route; the 78 MHz ECO is the next milestone | run3, 8a741db |
-| Hold | >= 0 | +0.041 ns at ff | run3, 8a741db |
-| Scan shift | 40 ns | WNS +7.78 ns | run3, 8a741db |
-| Insertion delay, skew | 3.5 ns, 0.7 ns at ss | 3.265 ns, 0.575 ns (`checks/clock_tree.py`) | run3, 8a741db |
-| Clock-pin slew | 150 ps at tt | 660.7 ps, 1,323 pins over: fixed for run4 | run3, 8a741db |
-| Throughput | 1 cluster per core cycle | 100% (`FIGURE cluster_rate_pct`) | bench, workload run |
-| Latency | at most 12 core cycles | 9 cycles | bench, workload run |
-| Size | planned 38,000 cells | 41,348 cells at ROADS = 12 (without buffers and ties) | run1 synthesis |
-| Outline | 3:2 at 46% starting utilization | core 2472.96 x 1648.32 um, die 2493.20 x 1670.08 um, 46.01% | run1, floorplan check |
-| Static IR drop | 3% per rail | 0.55% (8.8 mV), fed at the met5 strap ends | run3, 8a741db |
-| Power | none | 104.5 mW, 68.7 mW of it the macros' stated 6 mW each plus Liberty | run3, 8a741db |
-| Coverage | 90% lines and branches | 100% and 100% | bench |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run3 |
-| Routing, antennas, DRC, LVS | clean | clean | run3, 8a741db |
-| Scan chains | 8, shifted through | 8 chains, 4,753 flops pass (`checks/scan/run.py`) | run3, 8a741db |
+| Core clock, first stepping | 13.333 ns, slack >= 0 | WNS +0.685 ns (sign-off, every corner and mode) | run4, cfdea2b |
+| Core clock, second stepping | 12.820 ns, slack >= 0 | -0.011 ns at global route; the 78 MHz ECO is the next milestone | run4, cfdea2b |
+| Hold | >= 0 | +0.059 ns at ff | run4, cfdea2b |
+| Scan shift | 40 ns | WNS +7.68 ns | run4, cfdea2b |
+| Insertion delay, skew | 3.5 ns, 0.7 ns at ss | 3.318 ns, 0.603 ns (`checks/clock_tree.py`, extracted) | run4, cfdea2b |
+| Clock-pin slew | 150 ps at tt | 181.9 ps on ten link clock pins: open | run4, cfdea2b |
+| Slew, capacitance | 0.75 ns, Liberty | 609 pins over on nets with diodes, one SRAM pin at 30.8 fF: open | run4, cfdea2b |
+| Throughput | 1 cluster per core cycle | 100% (`FIGURE cluster_rate_pct`) | run4, bench workload run |
+| Latency | at most 12 core cycles | 9 cycles | run4, bench workload run |
+| Size | planned 38,000 cells | 41,339 logic cells (sign-off), 52,419 placed | run4, cfdea2b |
+| Outline | 3:2 at 46% starting utilization | core 2472.96 x 1648.32 um, die 2493.20 x 1670.08 um, 46.01% | run4, floorplan check |
+| Static IR drop | 3% per rail | 0.55% (8.8 mV), fed at the met5 strap ends | run4, cfdea2b |
+| Power | none | 105.7 mW, 68.5 mW of it the macros | run4, cfdea2b |
+| Coverage | 90% lines and branches | 100% and 100% | run4 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run4 |
+| Routing, antennas, DRC, LVS | clean | clean | run4, cfdea2b |
+| Scan chains | 8, shifted through | 8 chains, 4,753 flops pass (`checks/scan/run.py`) | run4, cfdea2b |
 
 ## Build and test
 
@@ -93,8 +97,9 @@ Verilator, Icarus Verilog, KLayout, and Python 3 with pytest. The PDK is sky130A
 
 ## Open
 
-- run4 must show that the clock-pin slew and the SRAM read-pin capacitance are fixed, and record
-  the sign-off figures in runs/signoff.csv.
-- The 78 MHz revision (12.820 ns) is the next milestone: -0.232 ns at global route in run3.
+- Electrical and clock-pin slew from run4, as above; the next `make signoff` checks the fixes.
+- The 78 MHz revision (12.820 ns) is the next milestone: -0.011 ns at global route in run4.
 - Three mutants survive that nothing at the ports can show (signoff/pending).
 - gray_to_binary is written twice, in the cluster input and the hit link.
+- The RTL freeze is proposed at commit 0ec8d8e with the outline above (doc/interface.rst, RTL
+  freeze).
