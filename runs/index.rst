@@ -15,6 +15,7 @@ run1   place     -0.266    -1.41      0.070     not run  not run   46670 484,800
 run2   place     +0.417    0.0        0.070     not run  not run   46670 485,300 um2, 49.3%
 run3   sign-off  +0.587    0.0        0.041     0        0         50133 472,790 um2, 50.0%
 run4   sign-off  +0.685    0.0        0.059     0        0         52419 481,036 um2, 50.2%
+run5   sign-off  +0.567    0.0        0.061     0        0         52523 490,378 um2, 50.4%
 ====== ========= ========= ========== ========= ======== ========= ===== ====================
 
 run1 was made at commit 0a3e902 (placement 704 s on 4 threads). Its WNS at the 78 MHz period
@@ -26,7 +27,8 @@ repair buffers.
 run3, at commit 8a741db on 8 threads, is the first pass to GDS and the first whole sign-off run.
 Its figures are sign-off's, with extracted parasitics and propagated clocks; the cell count is
 sign-off's placed count without fill, taps and decaps. run4, at commit cfdea2b, ran in a fresh
-clone and recorded its figures in runs/signoff.csv.
+clone. run5, at commit acb49dd, is the last whole run (SIGNOFF OPEN), and runs/signoff.csv holds
+its figures. Both are recorded in the run4 record.
 
 Records:
 
@@ -34,4 +36,4 @@ Records:
 - `First placements <place.rst>`_
 - `Clock tree trials <clock.rst>`_
 - `run3, first pass to GDS <run3.rst>`_
-- `run4, clean checkout to sign-off <run4.rst>`_
+- `run4 and run5, clean checkout to sign-off <run4.rst>`_

@@ -49,3 +49,34 @@ The own checks all passed and each failed its bad input: the floorplan check (55
 four-state check, the clock tree check and the scan check (8 chains, 4,753 flops). Every other
 sign-off check passed, DRC, LVS, equivalence, gate-level runs, crossings, faults and IR drop
 among them, and the run wrote runs/signoff.csv.
+
+run5
+----
+
+run5 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in the working checkout at commit
+acb49dd, with the second repair after the antenna diodes and the link clock's leaves clustered
+by 20. Its verdict is SIGNOFF OPEN: 28 checks pass and the two that fail stand in
+``signoff/pending``. Every own check passed and failed its bad input again.
+
+========================= ============== ==========================================
+Figure                    run5           Source
+========================= ============== ==========================================
+Setup slack, func         +0.567 ns      sign-off, 13.333 ns
+Setup at 12.820 ns        -0.221 ns      global route, our flow's estimate
+Hold slack                +0.061 ns      sign-off, ff
+Setup slack, shift        +7.689 ns      sign-off, 40 ns
+Core clock insertion      3.303 ns       ``checks/clock_tree.py``, ss, extracted
+Core clock skew           0.589 ns       same
+Clock-pin slew at tt      183.0 ps       sign-off clocks, seven link clock pins
+Static IR drop            0.55%          sign-off, ss
+Power                     106.2 mW       sign-off, workload run
+Placed cells              52,523         sign-off placement, 490,378 um2, 50.4%
+========================= ============== ==========================================
+
+The repair after the antenna diodes took the slew misses from 609 pins to 5 and mended the SRAM
+read pin, for 0.12 ns of setup at 13.333 ns and 0.21 ns at 12.820 ns, since it resized about
+3,000 cells on top of the global-route repair. The five pins left are the link clock's root,
+and the seven slow clock pins are still on the link clock::
+
+    fail slew/func/ss_100C_1v60: 5 pins over; worst clkbuf_0_clk_link/A 0.9483 ns (at most 0.75), delaybuf_0_/A 0.9462 ns (at most 0.75)
+    fail slew/func/tt_025C_1v80: 182.96 ps (at most 150), u_strip_buffer/bank[3].data[17]/CLK; 7 of 4753 pins over

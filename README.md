@@ -9,22 +9,21 @@ and sends one trigger word nine cycles later. The ports, formats and rules are i
 [doc/interface.rst](doc/interface.rst), and the plan with its floorplan and clocking in
 [doc/plan.rst](doc/plan.rst).
 
-![Routed block, run4](runs/ptc_routed.png)
+![Routed block, run5](runs/ptc_routed.png)
 
-The picture shows run4 after routing: the road bank's four macros along the north edge
+The picture shows run5 after routing: the road bank's four macros along the north edge
 (mirrored), the strip buffer's four along the south edge, and the routed standard cells of the
 middle band. Our own core clock tree is drawn alone in [runs/ptc_clock.png](runs/ptc_clock.png):
 the trunk leaves the south-west pin northwards, turns east in the middle band and splits into
 centres, branches, taps and leaves. Both pictures come from `make pictures`
 (`flow/scripts/picture.py`).
 
-**The block is not signed off.** run4 (commit cfdea2b, a fresh clone built from an empty folder
-with `make signoff THREADS=8`) reached GDS and passed 28 sign-off checks, DRC, LVS, routing,
-antennas, slack, equivalence, gate-level runs, crossings and IR drop among them. It failed
-electrical (slew on nets with late antenna diodes, one SRAM read pin at 30.8 fF) and clocks (ten
-link clock pins at 182 ps at tt). Both stand in `signoff/pending` with their figures; the flow
-changes that address them are committed and have not yet been through sign-off. Our own checks
-all passed in run4 and each failed its bad input.
+**The block is not signed off.** run4 (commit cfdea2b) ran `make signoff THREADS=8` in a fresh
+clone from an empty build folder, and run5 (commit acb49dd) repeated it with the fixes for
+run4's misses. run5's verdict is SIGNOFF OPEN: 28 checks pass, DRC, LVS, routing, antennas, slack,
+equivalence, gate-level runs, crossings, faults and IR drop among them, and the two that fail,
+electrical and clocks, are both on the link clock's stock tree and stand in `signoff/pending`
+with their figures. Our own checks all passed and each failed its bad input.
 
 ## Targets and results
 
@@ -34,23 +33,23 @@ timing is the top's own timing.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, first stepping | 13.333 ns, slack >= 0 | WNS +0.685 ns (sign-off, every corner and mode) | run4, cfdea2b |
-| Core clock, second stepping | 12.820 ns, slack >= 0 | -0.011 ns at global route; the 78 MHz ECO is the next milestone | run4, cfdea2b |
-| Hold | >= 0 | +0.059 ns at ff | run4, cfdea2b |
-| Scan shift | 40 ns | WNS +7.68 ns | run4, cfdea2b |
-| Insertion delay, skew | 3.5 ns, 0.7 ns at ss | 3.318 ns, 0.603 ns (`checks/clock_tree.py`, extracted) | run4, cfdea2b |
-| Clock-pin slew | 150 ps at tt | 181.9 ps on ten link clock pins: open | run4, cfdea2b |
-| Slew, capacitance | 0.75 ns, Liberty | 609 pins over on nets with diodes, one SRAM pin at 30.8 fF: open | run4, cfdea2b |
-| Throughput | 1 cluster per core cycle | 100% (`FIGURE cluster_rate_pct`) | run4, bench workload run |
-| Latency | at most 12 core cycles | 9 cycles | run4, bench workload run |
-| Size | planned 38,000 cells | 41,339 logic cells (sign-off), 52,419 placed | run4, cfdea2b |
-| Outline | 3:2 at 46% starting utilization | core 2472.96 x 1648.32 um, die 2493.20 x 1670.08 um, 46.01% | run4, floorplan check |
-| Static IR drop | 3% per rail | 0.55% (8.8 mV), fed at the met5 strap ends | run4, cfdea2b |
-| Power | none | 105.7 mW, 68.5 mW of it the macros | run4, cfdea2b |
-| Coverage | 90% lines and branches | 100% and 100% | run4 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run4 |
-| Routing, antennas, DRC, LVS | clean | clean | run4, cfdea2b |
-| Scan chains | 8, shifted through | 8 chains, 4,753 flops pass (`checks/scan/run.py`) | run4, cfdea2b |
+| Core clock, first stepping | 13.333 ns, slack >= 0 | WNS +0.567 ns (sign-off, every corner and mode) | run5, acb49dd |
+| Core clock, second stepping | 12.820 ns, slack >= 0 | -0.221 ns at global route; the 78 MHz ECO is the next milestone | run5, acb49dd |
+| Hold | >= 0 | +0.061 ns at ff | run5, acb49dd |
+| Scan shift | 40 ns | WNS +7.69 ns | run5, acb49dd |
+| Insertion delay, skew | 3.5 ns, 0.7 ns at ss | 3.303 ns, 0.589 ns (`checks/clock_tree.py`, extracted) | run5, acb49dd |
+| Clock-pin slew | 150 ps at tt | 183.0 ps on seven link clock pins: open | run5, acb49dd |
+| Slew, capacitance | 0.75 ns, Liberty | 5 pins over at the link clock's root (0.948 ns): open | run5, acb49dd |
+| Throughput | 1 cluster per core cycle | 100% (`FIGURE cluster_rate_pct`) | run5, bench workload run |
+| Latency | at most 12 core cycles | 9 cycles | run5, bench workload run |
+| Size | planned 38,000 cells | 41,339 logic cells (sign-off), 52,523 placed | run5, acb49dd |
+| Outline | 3:2 at 46% starting utilization | core 2472.96 x 1648.32 um, die 2493.20 x 1670.08 um, 46.01% | run5, floorplan check |
+| Static IR drop | 3% per rail | 0.55% (8.9 mV), fed at the met5 strap ends | run5, acb49dd |
+| Power | none | 106.2 mW, about 68.5 mW of it the macros | run5, acb49dd |
+| Coverage | 90% lines and branches | 100% and 100% | run5 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run5 |
+| Routing, antennas, DRC, LVS | clean | clean | run5, acb49dd |
+| Scan chains | 8, shifted through | 8 chains, 4,753 flops pass (`checks/scan/run.py`) | run5, acb49dd |
 
 ## Build and test
 
@@ -97,8 +96,11 @@ Verilator, Icarus Verilog, KLayout, and Python 3 with pytest. The PDK is sky130A
 
 ## Open
 
-- Electrical and clock-pin slew from run4, as above; the next `make signoff` checks the fixes.
-- The 78 MHz revision (12.820 ns) is the next milestone: -0.011 ns at global route in run4.
+- The link clock keeps the stock tree builder, whose root sits far from its pin (0.948 ns slew)
+  and whose leaves under the strip buffer's write gates give 183 ps at tt. It needs a root of our
+  own at the pin and leaf sizing, as the core clock has.
+- The 78 MHz revision (12.820 ns) is the next milestone: -0.221 ns at global route in run5
+  (-0.011 ns in run4, before the repair after the antenna diodes).
 - Three mutants survive that nothing at the ports can show (signoff/pending).
 - gray_to_binary is written twice, in the cluster input and the hit link.
 - The RTL freeze is proposed at commit 0ec8d8e with the outline above (doc/interface.rst, RTL
