@@ -21,27 +21,29 @@ COMMON = design.json flow/ptc/setup.tcl $(wildcard flow/lib/*.tcl) $(VIEWS)
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
 
 # A stage runs again only when the content of its inputs or the thread count changes, since a
-# new checkout gives every file a new date. $(call stage,NAME,INPUTS,COMMAND)
+# new checkout gives every file a new date. $(call stage,NAME,INPUTS,COMMAND[,FOLDER])
 define stage
-	@mkdir -p $(BUILD_DIR)/logs
-	@sum=$$( { echo THREADS=$(THREADS); sha256sum $(2); } | sha256sum | cut -d' ' -f1 ); \
-	if [ "$$(cat $(BUILD_DIR)/$(1).hash 2>/dev/null)" = "$$sum" ] && \
-	    { [ -e $(BUILD_DIR)/$(1).odb ] || [ -e $(BUILD_DIR)/$(1).v ]; }; then \
+	@mkdir -p $(or $(4),$(BUILD_DIR))/logs
+	@dir=$(or $(4),$(BUILD_DIR)); \
+	sum=$$( { echo THREADS=$(THREADS); sha256sum $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$(cat $$dir/$(1).hash 2>/dev/null)" = "$$sum" ] && \
+	    { [ -e $$dir/$(1).odb ] || [ -e $$dir/$(1).v ]; }; then \
 	    echo "$(1): inputs unchanged"; \
 	else \
-	    rm -f $(BUILD_DIR)/$(1).hash; \
-	    echo "$(1): running, log in $(BUILD_DIR)/logs/$(1).log"; \
+	    rm -f $$dir/$(1).hash; \
+	    echo "$(1): running, log in $$dir/logs/$(1).log"; \
 	    start=$$(date +%s); \
-	    if ! $(3) > $(BUILD_DIR)/logs/$(1).log 2>&1; then \
-	        tail -n 40 $(BUILD_DIR)/logs/$(1).log; echo "$(1): failed"; exit 1; \
+	    if ! $(3) > $$dir/logs/$(1).log 2>&1; then \
+	        tail -n 40 $$dir/logs/$(1).log; echo "$(1): failed"; exit 1; \
 	    fi; \
 	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
-	    echo $$sum > $(BUILD_DIR)/$(1).hash; \
+	    echo $$sum > $$dir/$(1).hash; \
 	fi
 endef
-
 .PHONY: views synth floorplan place cts grt route finish ci-flow bench clean ci model-check \
-	floorplan-check early fourstate-check scan-check clock-check signoff pictures
+	floorplan-check early fourstate-check scan-check clock-check signoff pictures eco eco-check paths \
+	floorplan-check-78 clock-check-78 scan-check-78 paths-78 \
+	$(addprefix eco-round-,$(ECO_ROUNDS))
 
 # run-time views of the SRAM
 # The kit's LEF has no antenna data, so every input gets a gate area and the router can repair
@@ -80,9 +82,28 @@ route: grt
 	$(call stage,5_route,$(COMMON) $(CONSTRAINTS) $(BUILD_DIR)/5_1_grt.odb flow/scripts/route.tcl,$(OPENROAD) flow/scripts/route.tcl)
 
 finish: route
-	$(call stage,6_final,$(COMMON) $(BUILD_DIR)/5_route.odb flow/scripts/finish.tcl flow/scripts/gds.py,$(OPENROAD) flow/scripts/finish.tcl)
+	$(call stage,6_final,$(COMMON) $(BUILD_DIR)/5_route.odb flow/scripts/finish.tcl flow/ptc/final.tcl flow/scripts/gds.py,$(OPENROAD) flow/scripts/finish.tcl)
 
 ci-flow: place
+
+# 78 MHz revision
+# Each file eco/roundN.tcl is one ECO round, applied to the layout of the round before, the
+# first to a copy of the frozen 75 MHz layout. The last round's layout is the revision's.
+ECO_DIR ?= build/ptc_78
+ECO_ROUNDS := $(sort $(patsubst eco/round%.tcl,%,$(wildcard eco/round*.tcl)))
+ECO_LAST := $(lastword $(ECO_ROUNDS))
+eco_start = $(if $(filter 1,$(1)),$(BUILD_DIR)/6_final.odb,$(ECO_DIR)/round$(shell expr $(1) - 1).odb)
+
+define eco_round
+eco-round-$(1): $(if $(filter 1,$(1)),finish,eco-round-$(shell expr $(1) - 1))
+	$$(call stage,round$(1),$$(COMMON) $$(CONSTRAINTS) $$(call eco_start,$(1)) eco/round$(1).tcl \
+	    flow/scripts/eco.tcl flow/ptc/final.tcl flow/scripts/gds.py,ECO_ROUND=$(1) ECO_DIR=$$(ECO_DIR) \
+	    ECO_START=$$(call eco_start,$(1)) $$(OPENROAD) flow/scripts/eco.tcl,$$(ECO_DIR))
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
+
+eco: eco-round-$(ECO_LAST)
+	for suffix in odb def v gds; do cp $(ECO_DIR)/round$(ECO_LAST).$$suffix $(ECO_DIR)/6_final.$$suffix; done
 
 # own checks
 model-check:
@@ -130,6 +151,51 @@ scan-check:
 	python3 tests/cases/scan_mutant.py skip $(BUILD_DIR)/6_final.v $(CHAINS) $(CHECK_DIR)/scan_skipped.v
 	python3 checks/scan/run.py $(CHECK_DIR)/scan_skipped.v $(CHAINS) --build $(CHECK_DIR)/scan_skip --expect-fail
 
+# worst path of each group at ss in func, at both periods, with sign-off's parasitics
+paths:
+	@mkdir -p $(CHECK_DIR)
+	python3 checks/worst_paths.py $(BUILD_DIR)/6_final.odb --spef $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	    --periods 13.333 12.820 --report $(CHECK_DIR)/worst_paths.rpt
+	@if python3 checks/worst_paths.py $(BUILD_DIR)/6_final.odb --spef $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	    --periods 13.333 --pattern 'window=^u_windw/' --report $(CHECK_DIR)/worst_paths_mistyped.rpt; then \
+	    echo "worst path report passed a group that matches nothing"; exit 1; \
+	else echo "worst path report fails a group that matches nothing, as it must"; fi
+
+# own checks on the 78 MHz layout
+SPEF_78 = --spef slow=$(SIGNOFF_OUT_78)/parasitics/ss_100C_1v60.spef \
+	--spef fast=$(SIGNOFF_OUT_78)/parasitics/ff_n40C_1v95.spef \
+	--spef typical=$(SIGNOFF_OUT_78)/parasitics/tt_025C_1v80.spef
+
+floorplan-check-78:
+	openroad -python -exit checks/floorplan_check.py $(ECO_DIR)/6_final.odb
+
+clock-check-78:
+	@mkdir -p $(CHECK_DIR_78)
+	CORE_PERIOD=12.820 python3 checks/clock_tree.py $(ECO_DIR)/6_final.odb $(SPEF_78) \
+	    --report $(CHECK_DIR_78)/clock_tree.rpt
+
+scan-check-78:
+	@mkdir -p $(CHECK_DIR_78)
+	python3 checks/scan/run.py $(ECO_DIR)/6_final.v $(CHAINS) --build $(CHECK_DIR_78)/scan
+
+paths-78:
+	@mkdir -p $(CHECK_DIR_78)
+	python3 checks/worst_paths.py $(ECO_DIR)/6_final.odb --spef $(SIGNOFF_OUT_78)/parasitics/ss_100C_1v60.spef \
+	    --periods 12.820 --report $(CHECK_DIR_78)/worst_paths.rpt
+
+# cells touched by the ECO rounds, and the frozen cells, pins and outline
+eco-check:
+	@mkdir -p $(CHECK_DIR_78)
+	python3 checks/eco_cells.py $(BUILD_DIR)/6_final.odb $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round).odb) \
+	    --report $(CHECK_DIR_78)/eco_cells.rpt
+	for fault in over flop; do \
+	    openroad -python -exit tests/cases/eco_mutant.py $$fault $(ECO_DIR)/6_final.odb $(CHECK_DIR_78)/eco_$$fault.odb; \
+	    if python3 checks/eco_cells.py $(BUILD_DIR)/6_final.odb $(CHECK_DIR_78)/eco_$$fault.odb \
+	        --report $(CHECK_DIR_78)/eco_$$fault.rpt; then \
+	        echo "ECO cells check passed the $$fault mutant"; exit 1; \
+	    else echo "ECO cells check fails the $$fault mutant, as it must"; fi; \
+	done
+
 # layout pictures for runs/, made by flow/scripts/picture.py from the final DEF
 pictures:
 	klayout -zz -rd def=$(BUILD_DIR)/6_final.def -rd out=runs/ptc_routed.png -r flow/scripts/picture.py
@@ -143,18 +209,26 @@ ci:
 	$(MAKE) ci-flow floorplan-check early
 
 # sign-off
-# Every stage from the synthesis on, the whole sign-off run, then the own checks. A failing
-# sign-off verdict does not stop the own checks, and the target fails at the end.
+# Every stage from the synthesis on, the 75 MHz sign-off run, the ECO rounds, the 78 MHz run, then
+# the own checks on both revisions. A failing verdict does not stop what follows, and the target
+# fails at the end.
 SIGNOFF_FLAGS ?=
+SIGNOFF_OUT_78 ?= build/signoff/ptc_78
+CHECK_DIR_78 ?= build/checks_78
 
 signoff: finish
 	status=0; signoff run signoff/ptc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	    echo $$status > $(SIGNOFF_OUT).status
-	$(MAKE) fourstate-check floorplan-check clock-check scan-check
-	@exit $$(cat $(SIGNOFF_OUT).status)
+	$(MAKE) eco
+	status=0; signoff run signoff/ptc_78.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_78) || status=$$?; \
+	    echo $$status > $(SIGNOFF_OUT_78).status
+	$(MAKE) fourstate-check floorplan-check clock-check scan-check paths
+	$(MAKE) eco-check floorplan-check-78 clock-check-78 scan-check-78 paths-78
+	@exit $$(( $$(cat $(SIGNOFF_OUT).status) || $$(cat $(SIGNOFF_OUT_78).status) ))
 
 bench:
 	signoff run signoff/ptc.toml --only design,bench --out build/signoff-bench
 
 clean:
 	rm -rf $(BUILD_DIR) $(VIEW_DIR)
+include flow/views.mk

@@ -14,7 +14,6 @@ SESSION = os.path.join(ROOT, "checks", "clock_tree.tcl")
 CORNERS = ["slow", "fast", "typical"]
 MODES = ["func", "shift"]
 CLOCKS = ["clk_core", "clk_link"]
-JUDGED_CLOCK = "clk_core"
 JUDGED_CORNER = "slow"
 INSERTION_MAX = 3.5
 SKEW_MAX = 0.7
@@ -153,7 +152,7 @@ def summarize(root, sinks):
 
 
 def judge(corner, clock, figures):
-    if corner != JUDGED_CORNER or clock != JUDGED_CLOCK:
+    if corner != JUDGED_CORNER:
         return []
     misses = []
     if figures["max"] > INSERTION_MAX:
@@ -193,7 +192,7 @@ def main():
         else:
             lines.append("Parasitics: estimated from placement")
         lines.append("Limits: %s at %s, insertion delay %.2f ns, skew %.2f ns, in every mode"
-                     % (JUDGED_CLOCK, JUDGED_CORNER, INSERTION_MAX, SKEW_MAX))
+                     % (" and ".join(CLOCKS), JUDGED_CORNER, INSERTION_MAX, SKEW_MAX))
         lines.append("Figures are late rise arrivals at the sinks, derated, from the clock port, in ns.")
         lines.append("The sink count includes the macro clock pins, which the macro column counts apart.")
         lines.append("")
@@ -212,7 +211,7 @@ def main():
                     if misses:
                         result = "FAIL " + ", ".join(misses)
                         failures.extend("%s %s %s: %s" % (corner, mode, clock, miss) for miss in misses)
-                    elif corner == JUDGED_CORNER and clock == JUDGED_CLOCK:
+                    elif corner == JUDGED_CORNER:
                         result = "pass"
                     else:
                         result = "reported"

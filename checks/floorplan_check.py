@@ -2,6 +2,7 @@
 """Floorplan and scan targets of the Kasese-PTC block, checked on its placed database."""
 
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -14,10 +15,13 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", __file__] + sys.argv[1:])
 
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
+DIE = (0.0, 0.0, 2486.76, 1657.84)
+CORE = (6.90, 4.76, 2479.86, 1653.08)
+OUTLINE_TOLERANCE = 0.001
 UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.5
-ASPECT_TOLERANCE = 0.01
+ASPECT_TOLERANCE = 0.0001
 EDGE_CHANNEL_MIN = 60.0
 EDGE_CHANNEL_MAX = 80.0
 MACRO_GAP_MIN = 50.0
@@ -208,7 +212,20 @@ def setup_settings(path):
 
 
 def check_outline(block, db, args, report):
+    die = box_um(block.getDieArea(), block)
     core = box_um(block.getCoreArea(), block)
+    # The rows keep the row grid of the die's origin, so they fill the frozen core from the
+    # first whole row above its lower edge to the last below its upper edge.
+    row_height = um(block.getRows()[0].getSite().getHeight(), block)
+    rows = (CORE[0], math.ceil(CORE[1] / row_height - 1e-6) * row_height,
+            CORE[2], math.floor(CORE[3] / row_height + 1e-6) * row_height)
+    for name, box, target in (("die", die, DIE), ("core rows", core, rows)):
+        report.check("%s at the frozen outline" % name,
+                     all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(box, target)),
+                     "(%.2f %.2f) to (%.2f %.2f) um, frozen (%.2f %.2f) to (%.2f %.2f)" % (box + target))
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    report.check("die aspect 3:2", abs(die_width / die_height - ASPECT) <= ASPECT_TOLERANCE,
+                 "%.2f x %.2f um, %.5f" % (die_width, die_height, die_width / die_height))
     width, height = core[2] - core[0], core[3] - core[1]
     macro_area = sum(um(i.getMaster().getWidth(), block) * um(i.getMaster().getHeight(), block)
                      for i in block.getInsts() if i.getMaster().getName() == SRAM)
@@ -216,10 +233,9 @@ def check_outline(block, db, args, report):
     start = (cell_area + macro_area) / (width * height)
     report.check("starting utilization", abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
                  "%.2f%% (target %.0f%% +- %.1f)" % (100 * start, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
-    report.check("core aspect 3:2", abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
-                 "%.2f x %.2f um, %.3f" % (width, height, width / height))
     placed_area = sum(um(i.getMaster().getWidth(), block) * um(i.getMaster().getHeight(), block)
                       for i in block.getInsts())
+    report.figure("die", "%.2f x %.2f um, %.0f um2" % (die_width, die_height, die_width * die_height))
     report.figure("core", "%.2f x %.2f um" % (width, height))
     report.figure("synthesized cells", "%d, %.0f um2" % (cells, cell_area))
     report.figure("macro area", "%.0f um2" % macro_area)

@@ -9,9 +9,8 @@ if {$constraint_mode eq "shift"} {
     set clock_period(clk_link) 25.0
 }
 
-# A budget is a share of its clock's period, rounded up to 0.1 ns. That gives the interface's
-# 6.0 and 5.8 ns on the cluster inputs, and 6.5 ns on the trigger outputs at 78 MHz where the
-# interface table rounds to 6.4.
+# A budget is a share of its clock's period, rounded up to 0.1 ns, so the block never gets more
+# than its share. At 78 MHz the trigger outputs' half period of 6.41 ns becomes 6.5 ns.
 proc budget {fraction period} {
     return [expr {ceil($fraction * $period * 10.0 - 1e-6) / 10.0}]
 }

@@ -222,14 +222,17 @@ Reset       Minimum length     Effect
 =========== ================== ===============================================================
 rst_core_n  4 clk_core cycles  drops every word in flight, clears trg_valid, trg_readback and
                                trg_data, restores the registers, keeps the road bank;
-                               clu_ready is low
+                               clu_ready is low until the fourth rising edge of clk_core
+                               after the release
 rst_link_n  4 clk_link cycles  stops strip buffer writes after at most two more, takes live and
                                full low at once, restarts the tag sequence; hit_ready is low
 =========== ================== ===============================================================
 
-Both clocks must run during either reset. ``clu_ready`` rises within five core cycles of the
-release of rst_core_n, and ``hit_ready`` within three link cycles of the release of rst_link_n.
-The first word accepted is handled like any other.
+Both clocks must run during either reset. The first rising edge of clk_core after rst_core_n
+goes high counts as the first, so a word offered in the first cycle of ``clu_ready`` is accepted
+on the fifth edge and handled like any other. A release within the recovery time of an edge may
+be counted from the next edge, and with ``test_mode`` at 1 ``clu_ready`` rises on the second.
+``hit_ready`` rises within three link cycles of the release of rst_link_n.
 
 During a link reset and until the link has written again and live has risen, the core keeps
 accepting clusters and flags each one not ready. During a core reset the link keeps writing, and
@@ -259,13 +262,15 @@ hit_* inputs                  10.0 ns after clk_link             both
 clu_* inputs                  6.0 ns after clk_core              75 MHz
 clu_* inputs                  5.8 ns after clk_core              78 MHz
 trg_* outputs                 6.7 ns before clk_core             75 MHz
-trg_* outputs                 6.4 ns before clk_core             78 MHz
-clu_ready output              6.7 ns before clk_core             75 MHz, 6.4 ns at 78 MHz
+trg_* outputs                 6.5 ns before clk_core             78 MHz
+clu_ready output              6.7 ns before clk_core             75 MHz, 6.5 ns at 78 MHz
 hit_ready output              12.5 ns before clk_link            both
 ============================= ================================== ===============================
 
 The budgets of clu_ready and hit_ready are our own, half the period of their clock. Every output
-is driven straight from a register.
+is driven straight from a register. Each budget is its share of the period rounded up to 0.1 ns,
+which never leaves the block more than its share. At 78 MHz half the period is 6.41 ns, so the
+trigger outputs are held to 6.5 ns outside the block and keep 6.32 ns inside it.
 
 RTL freeze
 ----------

@@ -216,8 +216,9 @@ After the release of ``rst_core_n``, the reset synchronizer lets go on the secon
 synchronizers of the link state in the core were cleared by the reset and hold real values two
 edges later, and ``clu_ready`` rises on the edge after that. We wait for them because a cluster
 accepted while they still read 0 would be flagged not ready although the link is live. So
-``clu_ready`` rises on the fourth edge after the release, or the fifth when the first sample of
-the release is lost to metastability, which is within the five cycles of the Interface. In the
+``clu_ready`` rises on the fourth edge after the release, as the Interface states and the bench
+checks on every edge. A release within the recovery time of an edge may be counted from the next
+edge, so on silicon it can rise one edge later. In the
 link domain ``hit_ready`` rises on the edge after the synchronizer lets go, that is, on the
 third edge.
 

@@ -2,7 +2,8 @@
 
 # The core clock pin sits at the south-west corner and most sinks lie in the middle band, up to
 # 3.5 mm away. The stock tree builder gave 5.2 to 6.7 ns of insertion delay there, so we build the
-# whole core tree ourselves with a fixed number of stages to every sink:
+# whole core tree ourselves with a fixed number of stages to every sink. The link clock gets the
+# same tree from its pin on the west edge, since the stock builder left its root far from the pin.
 #
 #   pin, clkinv_16 root and two centres, clkinv_16 branches and taps, clock gate (or a clkbuf_4 for
 #   ungated sinks), clkbuf_16 leaves, registers and macro clock pins
@@ -212,8 +213,10 @@ proc add_leaves {driver_cell net} {
   return $drivers
 }
 
+set clock_cells {}
+
 proc build_trunk {clock_name} {
-  set ::clock_cells {}
+  set first_cell [llength $::clock_cells]
   set block [ord::get_db_block]
   set root_net [$block findNet $clock_name]
 
@@ -277,7 +280,8 @@ proc build_trunk {clock_name} {
   }
 
   # trunk from the pin to the centres
-  # It runs north along the west edge, clear of the macro rows, then east in the middle band.
+  # It starts inside the core at the pin and runs north or south to the centres' height, then
+  # east or west. From the south-west pin that keeps it clear of the macro rows.
   set centre_x 0.0
   set centre_y 0.0
   foreach {iterm x y} $centres {
@@ -285,10 +289,13 @@ proc build_trunk {clock_name} {
     set centre_y [expr {$centre_y + $y / ([llength $centres] / 3)}]
   }
   set pin [lindex [[$block findBTerm $clock_name] getBPins] 0]
+  set core [$block getCoreArea]
   set pin_x [um [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]]
-  set start_y [expr {[um [[$block getCoreArea] yMin]] + 5.0}]
-  set rise [expr {$centre_y - $start_y}]
-  set length [expr {$rise + abs($centre_x - $pin_x)}]
+  set pin_y [um [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]]
+  set start_x [expr {min(max($pin_x, [um [$core xMin]] + 5.0), [um [$core xMax]] - 5.0)}]
+  set start_y [expr {min(max($pin_y, [um [$core yMin]] + 5.0), [um [$core yMax]] - 5.0)}]
+  set rise [expr {abs($centre_y - $start_y)}]
+  set length [expr {$rise + abs($centre_x - $start_x)}]
 
   # With the centres, branches and taps, the count of inverters before a gate must be even.
   set stages [expr {max(2, int(ceil($length / $::trunk_stage_um)) + 1)}]
@@ -299,10 +306,10 @@ proc build_trunk {clock_name} {
   for {set i [expr {$stages - 2}]} {$i >= 0} {incr i -1} {
     set distance [expr {$i * $length / ($stages - 1)}]
     if {$distance <= $rise} {
-      set x $pin_x
-      set y [expr {$start_y + $distance}]
+      set x $start_x
+      set y [expr {$start_y + ($centre_y > $start_y ? 1 : -1) * $distance}]
     } else {
-      set x [expr {$pin_x + ($centre_x > $pin_x ? 1 : -1) * ($distance - $rise)}]
+      set x [expr {$start_x + ($centre_x > $start_x ? 1 : -1) * ($distance - $rise)}]
       set y $centre_y
     }
     set cell [insert_clock_cell $::trunk_inverter ${clock_name}_trunk_$i $x $y $root_net $loads]
@@ -313,27 +320,16 @@ proc build_trunk {clock_name} {
   }
   puts [format "Clock tree of %s: %d trunk stages over %.0f um, %d branches, %d taps, %d gates and %d ungated groups, %d cells added or cloned" \
     $clock_name $stages $length [expr {[llength $branches] / 3}] [expr {[llength $taps] / 3}] \
-    [expr {[llength $tap_loads] / 3 - $ungated_groups}] $ungated_groups [llength $::clock_cells]]
-  return $::clock_cells
-}
-
-# Gated nets below a clock that keeps its stock tree
-proc gated_nets {clock_name} {
-  set nets {}
-  foreach iterm [input_pins [[ord::get_db_block] findNet $clock_name]] {
-    set inst [$iterm getInst]
-    if {[is_clock_gate $inst]} {
-      $inst swapMaster [[ord::get_db] findMaster $::gate_cell]
-      lappend nets [[$inst findITerm GCLK] getNet]
-    }
-  }
-  return $nets
+    [expr {[llength $tap_loads] / 3 - $ungated_groups}] $ungated_groups \
+    [expr {[llength $::clock_cells] - $first_cell}]]
+  return [lrange $::clock_cells $first_cell end]
 }
 
 # The driver of a leaf whose sinks see the clock early steps down to a weaker gate, buffer or
 # delay cell, one step a pass, until the sinks' spread at ss is within TARGET ns or nothing
-# changes. The leaf itself stays a clkbuf_16, so that the clock pins keep sharp edges.
-proc balance_leaves {target} {
+# changes. The leaf itself stays a clkbuf_16, so that the clock pins keep sharp edges. CELLS are
+# one clock's tree.
+proc balance_leaves {target cells} {
   set steps(gate) {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
   set steps(buffer) {
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
@@ -341,7 +337,7 @@ proc balance_leaves {target} {
     sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
   }
   set leaves {}
-  foreach cell $::clock_cells {
+  foreach cell $cells {
     if {[string match *_leaf [$cell getName]]} {
       lappend leaves $cell
     }

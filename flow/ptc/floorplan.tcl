@@ -45,6 +45,23 @@ if {[llength $road_bank] != 4 || [llength $strip_buffer] != 4} {
 }
 
 # Outline
+lassign $::core_area core_lx core_ly core_ux core_uy
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+initialize_floorplan -site $::site -die_area $::die_area -core_area $::core_area
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Outline: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, starting utilization %.2f%%" \
+  $core_width $core_height $cell_area $macro_area [expr {100.0 * $utilization}]]
+
+# A netlist that no longer fits the frozen outline stops here.
+if {abs($utilization - $::core_utilization) > $::core_utilization_tolerance} {
+  error [format "starting utilization %.2f%% is off the outline's %.0f%%" [expr {100.0 * $utilization}] \
+    [expr {100.0 * $::core_utilization}]]
+}
+
+source $::platform_dir/make_tracks.tcl
+
+# Macro rows
 foreach lib [[ord::get_db] getLibs] {
   set row_site [$lib findSite $::site]
   if {$row_site ne "NULL"} {
@@ -52,29 +69,6 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set site_width [microns [$row_site getWidth]]
-set row_height [microns [$row_site getHeight]]
-set aspect [expr {double([lindex $::core_aspect 0]) / [lindex $::core_aspect 1]}]
-set core_target [expr {($cell_area + $macro_area) / $::core_utilization}]
-set core_width [snap [expr {sqrt($core_target * $aspect)}] $site_width]
-set core_height [snap [expr {$core_width / $aspect}] $row_height]
-
-# The margin holds the pins and the supply feed pins at the met5 strap ends.
-set margin_x [snap 10.0 $site_width]
-set margin_y [snap 10.0 $row_height]
-set core_lx $margin_x
-set core_ly $margin_y
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-initialize_floorplan -site $::site \
-  -die_area [list 0 0 [expr {$core_ux + $margin_x}] [expr {$core_uy + $margin_y}]] \
-  -core_area [list $core_lx $core_ly $core_ux $core_uy]
-puts [format "Outline: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, starting utilization %.2f%%" \
-  $core_width $core_height $cell_area $macro_area \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-
-source $::platform_dir/make_tracks.tcl
-
-# Macro rows
 set sram [[ord::get_db] findMaster $::macro_master]
 set macro_width [microns [$sram getWidth]]
 set macro_height [microns [$sram getHeight]]

@@ -74,8 +74,12 @@ set abc_driver sky130_fd_sc_hd__buf_1
 set abc_load_ff 5
 
 # floorplan
+# The outline was fixed at RTL freeze: a 3:2 die around a core that starts at 46% utilization.
+# The margins are 15 sites and 14 met1 pitches, so rows and tracks keep their phase.
+set die_area {0 0 2486.76 1657.84}
+set core_area {6.90 4.76 2479.86 1653.08}
 set core_utilization 0.46
-set core_aspect {3 2}
+set core_utilization_tolerance 0.005
 set site unithd
 set pin_layer_horizontal met3
 set pin_layer_vertical met2

@@ -1,4 +1,4 @@
-# Clock tree stage: own core clock trunk, tree builder below it, timing repair with the tree
+# Clock tree stage: own trees of both clocks, then timing repair with the tree
 
 source flow/ptc/setup.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] {
@@ -9,31 +9,19 @@ source flow/ptc/clock.tcl
 load_stage 3_place
 read_constraints
 
-# core clock tree
-set clock_cells [build_trunk clk_core]
-set link_nets [concat [list [[ord::get_db_block] findNet clk_link]] [gated_nets clk_link]]
+# clock trees
+set core_cells [build_trunk clk_core]
+set link_cells [build_trunk clk_link]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 foreach cell $clock_cells {
     $cell setPlacementStatus FIRM
 }
 
-# link clock tree
-# Only the listed nets get a tree, so the core clock stays as built.
-set tree_nets [join [lmap net $link_nets { $net getName }] " "]
-set_wire_rc -clock -layer met4
-# Clusters of 20 keep the link clock's pins under 150 ps at tt; the default left ten at 182 ps.
-clock_tree_synthesis -clk_nets $tree_nets \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 100 -repair_clock_nets
-source $rc_estimates
-
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
 set ::clock_tree_built 1
 read_constraints
-balance_leaves 0.45
+balance_leaves 0.45 $core_cells
+balance_leaves 0.45 $link_cells
 # The balancing swapped cells of other widths in place, so the whole tree is legalized again
 # with the rest of the design below.
 foreach cell $::clock_cells {

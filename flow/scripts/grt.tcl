@@ -48,10 +48,18 @@ repair_antennas -iterations 5 -ratio_margin 30
 
 # repair with the diodes
 # A net can take dozens of diodes, which slowed some edges past 0.75 ns at ss in run4, so slew
-# and capacitance are repaired once more with the diodes in place.
+# and capacitance are repaired once more with the diodes in place. That buffering cost 0.21 ns
+# of setup at 12.820 ns in run5, which the second stepping's ECO would have to win back, so
+# setup and hold are repaired again after it.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
+read_constraints $sdc_flow $core_period_eco
+set_dont_touch [get_nets scan_en]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100
+repair_timing -hold -hold_margin 0.05 -repair_tns 100
+unset_dont_touch [get_nets scan_en]
+read_constraints
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 5_1_grt_congestion_diodes.rpt]

@@ -1,4 +1,4 @@
-# Placed block with three floorplan faults, for checks/floorplan_check.py to reject
+# Placed block with four floorplan faults, for checks/floorplan_check.py to reject
 
 source flow/ptc/setup.tcl
 read_db $::build_dir/3_place.odb
@@ -43,5 +43,9 @@ set core_net [$core_scd getNet]
 $link_scd connect $core_net
 $core_scd connect $link_net
 puts "Mutant: [$flop(clk_link) getName] and [$flop(clk_core) getName] trade scan inputs"
+
+# The die of the proposal before the freeze, 2493.20 x 1670.08 um, which is not 3:2
+$block setDieArea [odb::new_Rect 0 0 [expr {round(2493.20 * $dbu)}] [expr {round(1670.08 * $dbu)}]]
+puts "Mutant: die set to 2493.20 x 1670.08 um"
 
 write_db $::build_dir/floorplan_mutant.odb

@@ -1,0 +1,118 @@
+# Hand-off views of the final block for the chip team, one folder for each revision
+
+# The rules take the Makefile's settings, so this file is included after them.
+$(foreach name,BUILD_DIR VIEW_DIR MACRO CONSTRAINTS OPENROAD,\
+	$(if $(value $(name)),,$(error flow/views.mk: $(name) is not set, include this file after it)))
+handoff_goal := $(.DEFAULT_GOAL)
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_DB_75 ?= $(BUILD_DIR)/6_final.odb
+HANDOFF_DB_78 ?= $(ECO_DIR)/6_final.odb
+HANDOFF_PERIOD_75 = 13.333
+HANDOFF_PERIOD_78 = 12.820
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_FILES = ptc.gds ptc.v ptc.pg.v ptc.lef ptc_func.sdc ptc_shift.sdc ptc_func_model.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),ptc_$(corner).spef ptc_$(corner).lib)
+HANDOFF_SCRIPTS = flow/scripts/views.tcl flow/ptc/setup.tcl $(wildcard flow/lib/*.tcl)
+
+.PHONY: handoff handoff-75 handoff-78
+
+handoff: handoff-75 handoff-78
+
+# one OpenROAD session
+# $(call handoff_session,VIEW,REVISION,VARIABLES)
+define handoff_session
+	@mkdir -p $(@D) $(HANDOFF_DIR)/logs/$(notdir $(@D))
+	@log=$(HANDOFF_DIR)/logs/$(notdir $(@D))/$(@F).log; \
+	echo "$@: running, log in $$log"; \
+	start=$$(date +%s); \
+	if ! HANDOFF_VIEW=$(1) HANDOFF_DB=$(HANDOFF_DB_$(2)) HANDOFF_OUTPUT=$@ CORE_PERIOD=$(HANDOFF_PERIOD_$(2)) $(3) \
+	    $(OPENROAD) flow/scripts/views.tcl > $$log 2>&1; then \
+	    tail -n 30 $$log; echo "$@: failed"; exit 1; \
+	fi; \
+	if [ ! -s $@ ]; then echo "$@: empty"; exit 1; fi; \
+	echo "$@: done in $$(( $$(date +%s) - start )) s"
+endef
+
+# ports of a Liberty model
+# Every port bit that the netlist declares must be a pin of the model.
+# $(call handoff_ports,LIBERTY,NETLIST)
+define handoff_ports
+	@bits=$$(sed -n -e 's/^ *\(input\|output\|inout\) *\[\([0-9]*\):\([0-9]*\)\] *\([A-Za-z_][A-Za-z0-9_]*\) *;$$/\4 \2 \3/p' \
+	    -e 's/^ *\(input\|output\|inout\) *\([A-Za-z_][A-Za-z0-9_]*\) *;$$/\2/p' $(2) | \
+	    while read name msb lsb; do \
+	        if [ -z "$$msb" ]; then echo $$name; continue; fi; \
+	        for bit in $$(seq $$(( msb < lsb ? msb : lsb )) $$(( msb > lsb ? msb : lsb ))); do echo "$$name[$$bit]"; done; \
+	    done | sort); \
+	if [ -z "$$bits" ]; then echo "$(2): no ports declared"; exit 1; fi; \
+	if ! grep -Eq '^ *cell *\( *"?ptc"? *\)' $(1); then echo "$(1): no cell ptc"; exit 1; fi; \
+	missing=$$(comm -23 <(echo "$$bits") <(sed -n 's/^ *pin *( *"\{0,1\}\([^")]*\)"\{0,1\} *).*/\1/p' $(1) | sort)); \
+	if [ -n "$$missing" ]; then echo "$(1): no pin for" $$missing; exit 1; fi; \
+	echo "$(1): $$(echo "$$bits" | wc -l) port bits, every one a pin"
+endef
+
+# driving cells out of an SDC
+# The timing model keeps every set_driving_cell and counts the cell into each input arc, so the
+# model is written from a copy without them. write_sdc gives each port its own line.
+# $(call handoff_undriven), with the written SDC as the first prerequisite
+define handoff_undriven
+	@if ! grep -q '^set_driving_cell ' $<; then echo "$<: no set_driving_cell to remove"; exit 1; fi
+	sed '/^set_driving_cell /d' $< > $@
+	@if grep -q 'set_driving_cell' $@; then echo "$@: a driving cell is left"; exit 1; fi
+endef
+
+# file list with sizes and checksums
+# $(call handoff_manifest,REVISION)
+define handoff_manifest
+	@{ echo "ptc hand-off views, $(1) MHz revision, core clock $(HANDOFF_PERIOD_$(1)) ns"; \
+	echo "database $(HANDOFF_DB_$(1)) sha256 $$(sha256sum < $(HANDOFF_DB_$(1)) | cut -d' ' -f1)"; \
+	echo "layout $(HANDOFF_DB_$(1):.odb=.gds), copied as ptc.gds"; \
+	echo; \
+	printf '%-24s %12s  %s\n' file bytes sha256; \
+	for file in $(HANDOFF_FILES); do \
+	    if [ ! -s $(@D)/$$file ]; then echo "$(@D)/$$file: missing or empty" >&2; exit 1; fi; \
+	    printf '%-24s %12s  %s\n' $$file $$(stat -c %s $(@D)/$$file) $$(sha256sum < $(@D)/$$file | cut -d' ' -f1); \
+	done; } > $@
+	@cat $@
+endef
+
+# $(call handoff_revision,REVISION,FOLDER,DATABASE)
+define handoff_revision
+handoff-$(1): $(2)/MANIFEST.txt
+
+$(2)/MANIFEST.txt: $(addprefix $(2)/,$(HANDOFF_FILES)) $(3)
+	$$(call handoff_manifest,$(1))
+
+$(2)/ptc.gds: $(3:.odb=.gds) $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	@if [ ! -s $$@ ]; then echo "$$@: empty"; exit 1; fi
+
+$(2)/ptc.v: $(3) $(HANDOFF_SCRIPTS)
+	$$(call handoff_session,verilog,$(1))
+
+$(2)/ptc.pg.v: $(3) $(HANDOFF_SCRIPTS)
+	$$(call handoff_session,verilog_pg,$(1))
+
+$(2)/ptc.lef: $(3) $(HANDOFF_SCRIPTS)
+	$$(call handoff_session,lef,$(1))
+
+$(2)/ptc_func.sdc $(2)/ptc_shift.sdc: $(2)/ptc_%.sdc: $(3) $(HANDOFF_SCRIPTS) $(CONSTRAINTS) $(VIEW_DIR)/$(MACRO).lib
+	$$(call handoff_session,sdc,$(1),HANDOFF_MODE=$$*)
+
+$(2)/ptc_func_model.sdc: $(2)/ptc_func.sdc
+	$$(call handoff_undriven)
+
+$(2)/ptc_%.spef: $(3) $(HANDOFF_SCRIPTS)
+	$$(call handoff_session,spef,$(1),HANDOFF_CORNER=$$*)
+
+$(2)/ptc_%.lib: $(2)/ptc_%.spef $(2)/ptc_func_model.sdc $(2)/ptc.v $(3) $(HANDOFF_SCRIPTS) $(VIEW_DIR)/$(MACRO).lib
+	$$(call handoff_session,liberty,$(1),HANDOFF_CORNER=$$* HANDOFF_SPEF=$$< HANDOFF_SDC=$(2)/ptc_func_model.sdc)
+	$$(call handoff_ports,$$@,$(2)/ptc.v)
+endef
+
+$(eval $(call handoff_revision,75,$(HANDOFF_DIR)/ptc_75,$(HANDOFF_DB_75)))
+$(eval $(call handoff_revision,78,$(HANDOFF_DIR)/ptc_78,$(HANDOFF_DB_78)))
+
+# The including Makefile keeps its own default goal.
+.DEFAULT_GOAL := $(handoff_goal)
