@@ -96,7 +96,7 @@ set_placement_padding -masters $tie_cell -left 0 -right 0
 check_placement -verbose
 
 # wires of the nets whose pins changed or moved
-set rerouted {}
+array set rerouted {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
