@@ -19,3 +19,7 @@ sdc = ["constraints/ptc_shift.sdc"]
 start = "build/ptc/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the ECO may only resize, buffer and move standard cells of the signed-off 75 MHz layout"
+
+# The workload runs the core clock at the revision's period, since power is judged there.
+[power]
+workload = "test=workload +period_ns=12.82"
