@@ -201,6 +201,8 @@ pictures:
 	klayout -zz -rd def=$(BUILD_DIR)/6_final.def -rd out=runs/ptc_routed.png -r flow/scripts/picture.py
 	klayout -zz -rd def=$(BUILD_DIR)/6_final.def -rd out=runs/ptc_clock.png -rd 'nets=clk_core.*' \
 	    -r flow/scripts/picture.py
+	klayout -zz -rd def=$(BUILD_DIR)/6_final.def -rd out=runs/ptc_clock_link.png -rd 'nets=clk_link.*' \
+	    -r flow/scripts/picture.py
 
 # continuous integration
 ci:

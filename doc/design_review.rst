@@ -3,12 +3,13 @@ Design review
 
 The plan was reviewed before design work began, by working concrete cases through it and
 recomputing its budgets, and it was reviewed a second time after it had been corrected. The
-findings below are R1 to R8 and C1 from the first review, S1 to S4 from the second, and D1 to D5
-from our own review of the specification. Each was shown with the failing case given, and the
-fix is now part of the Interface or the Plan unless the row says that it is open.
+findings below are R1 to R8 and C1 from the first review, S1 to S4 from the second, D1 to D5
+from our own review of the specification, and L1 to L7 from a review of what run5 had landed.
+Each was shown with the failing case given, and the fix is now part of the Interface, the Plan
+or the flow unless the row says that it is open.
 
-Bench runs are those of the Verification plan. The bench and its runs exist but are not yet
-recorded as passing, and a layout check or run that does not exist yet is marked planned.
+Bench runs are those of the Verification plan, and all of them pass on the RTL and on the final
+netlists of both revisions. Layout checks and runs are named by the run record that shows them.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +185,56 @@ recorded as passing, and a layout check or run that does not exist yet is marked
      - note
      - None needed. Three compare-and-select steps (7.5 ns) still fit with 2.2 ns for wire.
      - timing of the placed design at 12.820 ns (place stage report)
+   * - L1
+     - The link clock kept the stock tree builder, whose root buffer sat far from the
+       ``clk_link`` pin. The port drove a long wire, five pins at the root reached 0.948 ns at ss
+       against 0.75 ns, and seven strip buffer write flops saw 183 ps of clock slew at tt against
+       150 ps (run5).
+     - high
+     - The link clock gets the core clock's tree from its own pin: a clkinv_16 root inside the
+       core at the pin, centres, branches and taps of clkinv_16, gates cloned beside clkbuf_16
+       leaves of at most 28 sinks, and the same leaf balancing (Plan, Clock tree). The clock
+       tree check judges both clocks against 3.5 ns and 0.7 ns at ss.
+     - ``signoff run`` electrical and clocks, clock tree check (run6)
+   * - L2
+     - The proposed die of 2,493.20 x 1,670.08 um is 1.4929 to 1, because the margins were added
+       to a 3:2 core.
+     - medium
+     - The die is 2,486.76 x 1,657.84 um, exactly 3:2, around the same core at (6.90, 4.76) um.
+       The floorplan stage takes both from the settings and stops when the netlist no longer
+       starts at 46%.
+     - the locked outline goals, floorplan check with its wrong-outline mutant (run6)
+   * - L3
+     - Two mutants of ``u_cluster_in.settled`` survived, because the bench accepted
+       ``clu_ready`` anywhere within five cycles after the release of ``rst_core_n``.
+     - medium
+     - The Interface, Resets, states that ``clu_ready`` rises on the fourth rising edge of
+       ``clk_core`` after the release (the second in test mode). The bench checks it on every
+       edge and sends a cluster in exactly that first cycle. The RTL is unchanged.
+     - bench runs core_reset and both_resets, mutants 30 of 30 and 20 of 20 (run6)
+   * - L4
+     - No record showed a worst path, so the margins of the groups could not be judged.
+     - medium
+     - ``checks/worst_paths.py`` gives the worst path of each group at ss in ``func`` at 13.333
+       and 12.820 ns with sign-off's parasitics, and ``make signoff`` runs it on both revisions.
+     - the run records from run6 on
+   * - L5
+     - The Interface gave 6.4 ns for the trigger output budget at 78 MHz and the SDC applied
+       6.5 ns.
+     - low
+     - Both give 6.5 ns, half of 12.820 ns rounded up to 0.1 ns, so the block never gets more
+       than its half (Interface, Timing at the ports).
+     - sign-off's port check in the 78 MHz configuration
+   * - L6
+     - The README called the 78 MHz revision the next milestone, and this document said that the
+       bench runs were not recorded as passing.
+     - low
+     - Both now say what the runs show.
+     - this document and the README
+   * - L7
+     - The slew repair after the antenna diodes cost 0.21 ns of setup at 12.820 ns (-0.011 to
+       -0.221 ns at global route, run4 to run5).
+     - note
+     - Setup and hold are repaired again at 12.820 ns after that repair. Every run record gives
+       the 12.820 ns slack from sign-off's extraction.
+     - global route report (-0.058 ns in run6), the run records

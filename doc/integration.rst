@@ -1,7 +1,8 @@
 Integration
 ===========
 
-Kasese-PTC is handed to chip integration as the hardened block ``ptc`` in two revisions. The
+Kasese-PTC is handed to chip integration as the hardened block ``ptc`` in two revisions, both
+signed off in run7 (commit d30ea87). The
 first stepping runs the core at 75 MHz and the second at 78 MHz. The second is made by timing
 ECO rounds on the frozen 75 MHz layout. Both revisions therefore share the outline, pins,
 macros, power grid, clock tree and flip-flops, and differ only in standard cells that were
@@ -11,27 +12,39 @@ behaviour are given in the Interface, and the floorplan and clocking in the Plan
 Views
 -----
 
-=============================== ======================================================
-View                            Content
-=============================== ======================================================
-GDS                             final layout
-LEF                             abstract with pins, obstructions and supply pins
-Liberty                         timing model of the block at the slow and fast corners
-Netlist                         gate-level Verilog, with scan
-SPEF                            parasitics extracted from the final layout
-SDC                             one per mode, ``func`` and ``shift``
-=============================== ======================================================
+``make handoff`` builds the views of both revisions from the final databases, into
+``build/handoff/ptc_75/`` and ``build/handoff/ptc_78/``. They are not kept in the repository.
 
-Every view is delivered for each revision, together with the ECO scripts and a note on the
-timing margins. The Makefile is to build the views from a clean checkout with the installed
-tools, and none of them is kept in the repository. The targets that build them are planned.
+=============================== ==================================================================
+File                            Content
+=============================== ==================================================================
+``ptc.gds``                     final layout, with the kit's cells and the SRAM layouts merged
+``ptc.lef``                     abstract: pins, supply pins at the met5 strap ends, and met1 to
+                                met5 blocked over the whole outline
+``ptc_ss_100C_1v60.lib``,       timing models at ss, tt and ff, each written in a session with
+``ptc_tt_025C_1v80.lib``,       only its corner loaded, from the ``func`` SDC without the driving
+``ptc_ff_n40C_1v95.lib``        cells, with that corner's extracted parasitics
+``ptc.v``, ``ptc.pg.v``         gate-level netlist with scan, without and with supply pins
+``ptc_ss_100C_1v60.spef`` and   parasitics extracted from the final layout with the kit's rules
+the tt and ff files
+``ptc_func.sdc``,               constraints of each mode as the block was signed off, clocks
+``ptc_shift.sdc``               propagated
+``ptc_func_model.sdc``          the ``func`` constraints without the driving cells, from which
+                                the timing models are written
+``MANIFEST.txt``                size and SHA-256 of each file and the database it came from
+=============================== ==================================================================
+
+The timing models carry no derate and no port budgets, so the chip applies its own on-chip
+variation to the block's arcs. The SRAMs have a typical view only, which is used at every
+corner, so every arc through a macro is an estimate.
 
 Outline and pins
 ----------------
 
-The die is 2,493.20 um by 1,670.08 um and the core 2,472.96 um by 1,648.32 um, with a margin of
-about 10 um on each side for pins and supply feeds. The outline was computed from the
-synthesized netlist at the RTL freeze (Interface, RTL freeze) and stays fixed for both revisions.
+The die is 2,486.76 um by 1,657.84 um, exactly 3:2, and the core 2,472.96 um by 1,648.32 um at
+(6.90, 4.76) um. The rows keep the 2.72 um grid of the die's origin and fill the core from 5.44
+to 1,651.04 um. The outline was fixed at the RTL freeze (Interface, RTL freeze) and is the same
+in both revisions.
 
 Ports are grouped by edge as the Plan, Floorplan, lists them: the hit link and ``clk_link`` on
 the west edge beside the strip buffer row, the cluster link at the centre of the north edge, the
@@ -46,16 +59,20 @@ Clocks and port timing
 ``clk_core`` and ``clk_link`` are asynchronous to each other. The crossings between them are
 handled inside the block, and the chip needs no timing relation between the two.
 
-============ ========================= ========== =========================================
-Clock        Period in ``func``        ``shift``  Insertion delay and skew at ss
-============ ========================= ========== =========================================
-``clk_core`` 13.333 ns, 12.820 ns in   40 ns      at most 3.5 ns and 0.7 ns, macro clock
-             the 78 MHz revision                  pins included
-``clk_link`` 25 ns                     40 ns      no limit of its own
-============ ========================= ========== =========================================
+============ ========================= ========== ================================================
+Clock        Period in ``func``        ``shift``  Insertion delay and skew at ss, tt and ff
+============ ========================= ========== ================================================
+``clk_core`` 13.333 ns, 12.820 ns in   40 ns      3.304 and 0.463 ns, 1.893 and 0.256 ns,
+             the 78 MHz revision                  1.277 and 0.170 ns (limit 3.5 and 0.7 ns at ss)
+``clk_link`` 25 ns                     40 ns      2.602 and 0.432 ns, 1.490 and 0.270 ns,
+                                                  1.007 and 0.189 ns (same limits)
+============ ========================= ========== ================================================
 
-The measured insertion delay and skew of both revisions are filled in from the sign-off run.
-The chip balances the core clock of the neighbouring blocks against that insertion delay.
+The figures are the latest sink and the spread of all sinks, macro clock pins included, from
+``checks/clock_tree.py`` with sign-off's parasitics, and they are the same in both revisions,
+since the ECO leaves the trees alone. The mean arrival at the registers, from which the port
+budgets count, is 2.959 ns for ``clk_core`` and 2.176 ns for ``clk_link`` at ss. The chip
+balances the core clock of the neighbouring blocks against that arrival.
 
 The budgets outside the block for all ports are given in the Interface, Timing at the ports,
 for both periods. They are counted from the mean clock arrival at the block's port registers.
@@ -83,8 +100,10 @@ even load is I x R / 2 from one end and I x R / 8 from both.
 
 The specification's limit of 3% per rail applies to the static drop inside the block, measured
 from the strap ends at the power of the sustained workload. The drop of the chip grid up to
-those ends adds to it and belongs to the chip's share. The Plan estimates about 100 mW in total
-and about 1% drop per rail. The measured power and drop are filled in from the sign-off run.
+those ends adds to it and belongs to the chip's share. Sign-off measured 106.4 mW at 75 MHz and
+108.4 mW at 78 MHz on the sustained workload at ss, of which about 69 mW is the macros' stated
+6 mW each, and a static drop of 0.55% (8.8 mV) on VPWR and 0.52% on VGND at 75 MHz, 0.56% and
+0.53% at 78 MHz. Since the SRAMs carry no power data, the power and the drop are estimates.
 
 Scan and test
 -------------
@@ -94,8 +113,8 @@ The block is signed off in two modes, ``func`` (``test_mode`` and ``scan_en`` at
 bypasses the reset synchronizers and holds the macro selects off, and ``scan_en`` is also the
 test enable of the clock gates. Every flip-flop is on one of the eight chains, from
 ``scan_in[7:0]`` to ``scan_out[7:0]``. Each chain stays on one clock, and the link-domain flops
-form a chain of their own. Which pair of scan pins carries the link chain, and the length of
-each chain, are filled in from the sign-off run. The macros are not in the chains and are not
+form a chain of their own, from ``scan_in[0]`` to ``scan_out[0]`` (499 flops). The seven core
+chains hold 607 or 608 flops each. The macros are not in the chains and are not
 tested by scan, and since their selects are off in test mode, shifting leaves their contents
 alone.
 

@@ -275,9 +275,9 @@ trigger outputs are held to 6.5 ns outside the block and keep 6.32 ns inside it.
 RTL freeze
 ----------
 
-We propose to freeze the RTL at commit 0ec8d8e, the last commit that changed ``rtl/``. The first
-full pass through the layout (run3) called for no further RTL change. From the freeze on, the RTL
-changes only for a reason found in a report, a review or a failing test.
+The RTL is frozen at commit 0ec8d8e, the last commit that changed ``rtl/``. The first full pass
+through the layout (run3) called for no further RTL change, and none was made since. From the
+freeze on, the RTL changes only for a reason found in a report, a review or a failing test.
 
 ======================================== ===========================================================
 Item                                     Value at the freeze
@@ -286,10 +286,11 @@ Synthesized netlist                      41,348 cells without buffers and ties, 
                                          84 clock gates, 349,827 um2 of standard cells
 Macros                                   8 sky130_sram_1kbyte_1rw1r_32x256_8, 1,525,700 um2
 Starting utilization                     46.01% of the core
-Core                                     2,472.96 um by 1,648.32 um, 3:2, at (10.12, 10.88) um
-Die                                      2,493.20 um by 1,670.08 um
+Core                                     2,472.96 um by 1,648.32 um, 3:2, at (6.90, 4.76) um
+Die                                      2,486.76 um by 1,657.84 um, 3:2
 ======================================== ===========================================================
 
-The outline is computed by the floorplan stage from the synthesized netlist, snapped to the site
-(0.46 um) and row (2.72 um) grid, with a margin of 10.12 um at the sides and 10.88 um at the top
-and bottom for the pins and supply feeds. Both revisions keep it.
+The first proposal added margins of 10.12 and 10.88 um to a 3:2 core, which left the die at
+1.4929 to 1. The die is now exactly 3:2 around the same core. The margins of 6.90 um (15 sites)
+and 4.76 um (14 met1 pitches) hold the pins and supply feeds and keep the rows and tracks in
+phase. Both revisions keep this outline, and the floorplan stage takes it from the settings.

@@ -355,9 +355,13 @@ The outline is a 3:2 rectangle at 46% starting utilization, where the starting u
 the synthesized standard-cell area (before scan, taps and repair) plus the macro area, over the
 core area. With about 340,000 um2 of cells and 8 x 479.78 x 397.5 = 1,525,700 um2 of macros, we
 get (340,000 + 1,525,700) / 0.46 = 4,055,900 um2, about 4.06 mm2, and a core of
-sqrt(1.5 x 4,055,900) = 2,466 um by 1,644 um. The floorplan script computes the outline from
-the synthesized netlist and snaps it to the site and row grid, and the die adds a 10 um margin
-for pins and the supply feeds. The outline is fixed at RTL freeze.
+sqrt(1.5 x 4,055,900) = 2,466 um by 1,644 um. At RTL freeze the synthesized netlist had
+349,827 um2 of cells, which gave a core of 2,472.96 x 1,648.32 um at 46.01%. The outline is now
+fixed: the die is 2,486.76 x 1,657.84 um, exactly 3:2, and the core sits at (6.90, 4.76) um.
+Both margins keep the rows and the met1 to met3 tracks in phase (6.90 um is 15 sites and 4.76 um
+is 14 met1 pitches), and the rows fill the core from 5.44 to 1,651.04 um, 605 rows of 2.72 um.
+The floorplan stage takes die and core from the settings and stops if the netlist no longer
+starts within half a point of 46%.
 
 ::
 
@@ -441,45 +445,53 @@ Clock tree
 The core clock enters at the south-west corner and most of its sinks lie in the centre and the
 east, up to 3.5 mm away. The stock tree builder, run on the placed design, gave 5.2 to 6.7 ns of
 insertion delay and 1.5 ns of skew at ss, against the specification's 3.5 ns and 0.7 ns. We
-therefore build the whole core clock tree ourselves (``flow/ptc/clock.tcl``), with the same
-stages to every sink:
+therefore build both clock trees ourselves (``flow/ptc/clock.tcl``), with the same stages to
+every sink. The counts below are those of run6.
 
-========================== ===================== ============================================
-Level                      Cell                  Placement
-========================== ===================== ============================================
-Root                       clkinv_16             at the pin
-Centres (2)                clkinv_16             centre of each half of the branches
-Branches (6)               clkinv_16             centre of up to 4 taps
-Taps (24)                  clkinv_16             centre of up to 10 gates
-Gates (144)                sdlclkp_4             one clone beside each leaf
-Ungated groups (17)        clkbuf_4              in place of a gate, for registers and macro
-                                                 clock pins with no gate
-Leaves (161)               clkbuf_16 or smaller  centre of up to 40 sinks within 300 um
-========================== ===================== ============================================
+========================== ===================== ============= ============= =========================
+Level                      Cell                  ``clk_core``  ``clk_link``  Placement
+========================== ===================== ============= ============= =========================
+Root                       clkinv_16             1             1             inside the core at the
+                                                                             pin
+Centres                    clkinv_16             2             1             centre of each half of
+                                                                             the branches
+Branches                   clkinv_16             8             2             centre of up to 4 taps
+Taps                       clkinv_16             30            8             centre of up to 10 gates
+Gates                      sdlclkp_4 or smaller  229           29            one clone beside each
+                                                                             leaf
+Ungated groups             clkbuf_4 or smaller   22            7             in place of a gate, for
+                                                                             sinks with no gate
+Leaves                     clkbuf_16             251           36            centre of up to 28 sinks
+                                                                             within 300 um
+========================== ===================== ============= ============= =========================
 
 A clkbuf_16 stage takes about 0.5 ns at ss and a clkinv_16 stage about 0.3 ns, so everything
 above the gates is an inverter, four of them to every gate. The gate is the weak cell of the
 path. Each gate is therefore cloned, so that it drives one leaf placed beside it, and the
-leaves carry the load of the registers. The 76 gates of the core clock in the RTL became 144. The first centre
-inverter was a single one, which drove 0.6 to 0.8 pF of branch wiring in 0.85 ns. Two centres
-took 0.4 ns off the latest sink.
+leaves carry the load of the registers. The 76 gates of the core clock in the RTL became 229,
+and the 8 of the link clock 29. A single centre inverter drove 0.6 to 0.8 pF of branch wiring
+in 0.85 ns, and two centres took 0.4 ns off the latest sink.
+
+The trunk starts inside the core at the pin and runs north or south to the centres' height, then
+east. For the core clock that is the south-west corner, with the trunk clear of the macro rows
+along the west edge. The link clock's pin is on the west edge beside the strip buffer row, and
+its sinks are the hit link at the west edge, the strip buffer's write registers and ``clk0``
+pins in the south channel, and a few registers of the hit link near the centre. The stock tree
+builder had left the link clock's root buffer far from the pin, so the port drove a long wire
+(0.948 ns at ss in run5) and the leaves under the strip buffer's write gates gave 183 ps of
+clock slew at tt, over the 150 ps limit.
 
 Groups at every level are found by k-means on the placed positions, which is deterministic. A
 group that holds more than one and a half times its size, or is too wide, is split again. After
-the tree is built, a leaf whose sinks see the clock early steps down to a smaller buffer or a
-clkdlybuf4s delay cell, one step a pass, until the sinks' spread at ss is within 0.45 ns. The
-macro clock pins, which share a leaf with few other sinks, are the ones that need the delay
-cells.
+the tree is built, a leaf whose sinks see the clock early steps down its driver to a smaller
+gate or buffer or a clkdlybuf4s delay cell, one step a pass, until the sinks' spread at ss is
+within 0.45 ns. Each clock is balanced on its own. The macro clock pins, which share a leaf
+with few other sinks, are the ones that need the delay cells.
 
 Our own clock tree check (``checks/clock_tree.py``) measures the late arrival at every register
-and macro clock pin of each clock, in one OpenSTA session for each corner and mode. It fails
-over 3.5 ns of insertion delay or 0.7 ns of skew at ss. The figures of the runs are in the run
-records.
-
-The link clock tree is small. Its sinks are the hit link in the west and the strip buffer's
-write registers and ``clk0`` pins in the south channel, at most about 2 mm from its pin, and
-no limit applies to its insertion delay beyond the timing of the hit link ports. The stock tree
-builder serves it.
+and macro clock pin of each clock, in one OpenSTA session for each corner and mode, with
+sign-off's parasitics. It fails over 3.5 ns of insertion delay or 0.7 ns of skew at ss, for
+either clock. The figures of the runs are in the run records.
 
 Power grid
 ----------
@@ -517,6 +529,31 @@ The lower layers add little. A met1 rail piece between two met4 straps is 30 um 
 microvolts. A met4 piece between two met5 straps is 50 um long (1.5 ohm) and carries about
 40 uA. We expect about 1% per rail, and less than 2% in the worst bound. The sign-off IR check
 measures the drop at the power of the sustained workload.
+
+As built on the frozen outline, the grid has 32 met5 straps of VPWR and 33 of VGND, fed at 64
+and 66 strap ends. At the workload's 106.4 mW sign-off measured 8.8 mV (0.55%) on VPWR and
+8.4 mV (0.52%) on VGND in run7, both at a road bank macro, against 48 mV.
+
+Second stepping
+---------------
+
+The 78 MHz revision is the frozen 75 MHz layout after ECO rounds, each a script in ``eco/``
+that ``flow/scripts/eco.tcl`` applies to the round before. A round reads the layout's
+parasitics at ss and ff, extracted in a session of its own, runs its edits on the data path
+with every register, latch, clock gate, clock tree cell and macro marked dont-touch, locks
+every unchanged cell while the new and resized ones are legalized, reroutes the nets whose
+pins changed or moved, repairs antennas and fills again.
+
+The budget is 3% of the frozen layout's standard cells. Fill, decap and tap cells are left out
+of the count and of the denominator, and an antenna diode that a round adds counts as added. The
+frozen layout of run7 has 52,832 such cells, so all rounds together may add, remove, resize or
+move 1,584 of them. ``checks/eco_cells.py`` counts them per round and in total, and fails above
+3% or when a register, clock tree cell, macro, pin or the outline changed. The 78 MHz
+sign-off configuration holds the same share as a goal, from sign-off's own counts.
+
+The 75 MHz flow already repairs setup at 12.820 ns, in placement, after the tree and twice at
+global route, so the frozen layout comes close to the second stepping's period before any
+round. What the rounds did, and the figures before and after, are in the run records.
 
 Scan
 ----

@@ -113,13 +113,15 @@ Project checks
      - What it holds
      - Status
    * - ``checks/floorplan_check.py``
-     - On the placed database: starting utilization, outline, keep-outs and channels, pin sides,
-       macro orientations and rows, strap extents, scan chains and their clocks, signal routing
-       layers.
-     - exists
+     - On the placed database, and on the final database of each revision: the frozen die and
+       core rows, the die's 3:2, starting utilization within half a point of 46%, keep-outs and
+       channels, pin sides, macro orientations and rows, strap extents, scan chains and their
+       clocks, signal routing layers. A placed database with a macro turned, a pin on the wrong
+       edge, two chains that trade clocks and the old die must fail.
+     - in CI and make signoff
    * - ``checks/scan/run.py`` (Verilator)
      - A different pseudo-random pattern is shifted into each of the eight chains of the final
-       netlist at once. Each ``scan_out`` must return it delayed by exactly the chain's length,
+       netlist of each revision at once. Each ``scan_out`` must return it delayed by exactly the chain's length,
        and after that many shifts every flop must hold the bit that the stitch report's order
        predicts. A report with two flops swapped and a netlist with one flop skipped must fail.
      - exists, in make signoff
@@ -132,10 +134,22 @@ Project checks
      - exists, in CI
    * - ``checks/clock_tree.py``
      - Late arrival at every register and macro clock pin of each clock, in one OpenSTA session
-       for each corner and mode, with sign-off's extracted parasitics. ``clk_core`` at ss must
-       stay within 3.5 ns of insertion delay and 0.7 ns of skew. A database with one macro
-       clock pin behind four delay cells must fail.
-     - exists, in make signoff
+       for each corner and mode, with sign-off's extracted parasitics. Both clocks at ss must
+       stay within 3.5 ns of insertion delay and 0.7 ns of skew, in both revisions. A database
+       with one macro clock pin behind four delay cells must fail.
+     - in make signoff
+   * - ``checks/worst_paths.py``
+     - The worst setup path of each group (SRAM read, window to road unit, road unit to sorter,
+       merge to trigger, cluster inputs, trigger outputs, link domain) at ss in ``func`` with
+       sign-off's parasitics, at 13.333 and 12.820 ns, with its depth and place. A group that
+       matches nothing must fail.
+     - in make signoff
+   * - ``checks/eco_cells.py``
+     - Cells added, removed, resized and moved by each ECO round and in total, against the
+       frozen layout's standard cells, at most 3%. No register, latch, clock tree cell, macro,
+       pin or outline may change. A round that moves over 3% of the cells and one that moves a
+       flop and resizes a clock buffer must fail.
+     - in make signoff
 
 Each of these fails when it cannot run, when a file or report section is missing, or when a line
 cannot be parsed.
@@ -143,7 +157,7 @@ cannot be parsed.
 Sign-off
 --------
 
-``signoff run signoff/ptc.toml`` covers everything else: the bench and its figures, coverage,
+``signoff run signoff/ptc.toml`` and ``signoff/ptc_78.toml`` cover everything else: the bench and its figures, coverage,
 mutants and gate-level runs, equivalence of the final netlist with the synthesized one and with
 the RTL, netlist structure, clock-domain crossings, setup and hold in ``func`` and ``shift`` at
 the slow and fast corners with extracted parasitics and OCV, port budgets, slew, capacitance and
@@ -158,5 +172,7 @@ takes one list) with their figure and reason.
 
 The model, its unit tests, the vectors, the bench with its 12 runs, coverage, mutants, the
 four-state check and the floorplan check run in CI. The gate-level runs, the scan and clock tree
-checks and the whole sign-off run are part of ``make signoff``. The bench's throughput and
+checks and the whole sign-off runs of both revisions are part of ``make signoff``. The 78 MHz
+configuration adds the frozen check (ports, logic, clock tree, pins, pin order and outline
+against the 75 MHz layout) and the share of cells touched as a goal. The bench's throughput and
 latency figures are measured by sign-off itself as goals, so no own script repeats them.

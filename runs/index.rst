@@ -16,6 +16,9 @@ run2   place     +0.417    0.0        0.070     not run  not run   46670 485,300
 run3   sign-off  +0.587    0.0        0.041     0        0         50133 472,790 um2, 50.0%
 run4   sign-off  +0.685    0.0        0.059     0        0         52419 481,036 um2, 50.2%
 run5   sign-off  +0.567    0.0        0.061     0        0         52523 490,378 um2, 50.4%
+run6   sign-off  +0.569    0.0        0.031     0        0         52832 488,547 um2, 50.5%
+run7   sign-off  +0.569    0.0        0.031     0        0         52832 488,547 um2, 50.5%
+run7   ECO 1     +0.246    0.0        0.054     0        0         52844 488,642 um2, 50.5%
 ====== ========= ========= ========== ========= ======== ========= ===== ====================
 
 run1 was made at commit 0a3e902 (placement 704 s on 4 threads). Its WNS at the 78 MHz period
@@ -30,6 +33,13 @@ sign-off's placed count without fill, taps and decaps. run4, at commit cfdea2b, 
 clone. run5, at commit acb49dd, is the last whole run (SIGNOFF OPEN), and runs/signoff.csv holds
 its figures. Both are recorded in the run4 record.
 
+run6, at commit 3d7098b in the working checkout, is the first run on the frozen 3:2 outline with
+our own link clock tree. Its 75 MHz layout passed every check, and its stops (stale pending rows,
+a fault in the ECO driver, the 78 MHz power workload) were fixed before run7 reached them. run7
+is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone at commit d30ea87 and the
+first SIGNOFF PASS, for both revisions. Its 75 MHz layout is byte-identical to run6's. The ECO
+row is the 78 MHz revision at 12.820 ns, the other rows are at 13.333 ns.
+
 Records:
 
 - `First synthesis and the road count <synth0.rst>`_
@@ -37,3 +47,6 @@ Records:
 - `Clock tree trials <clock.rst>`_
 - `run3, first pass to GDS <run3.rst>`_
 - `run4 and run5, clean checkout to sign-off <run4.rst>`_
+- `run6, frozen outline, own link clock tree, first ECO round <run6.rst>`_
+- `run7, clean checkout to SIGNOFF PASS for both revisions <run7.rst>`_
+- `ECO rounds of the 78 MHz revision <eco.rst>`_

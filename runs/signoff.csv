@@ -1,16 +1,34 @@
 name,figure,value
 ptc,bench_cluster_rate_pct,100
 ptc,bench_latency_cycles,9
-ptc,cell_area_um2,490378
-ptc,core_area_um2,4.07623e+06
-ptc,die_area_um2,4.16384e+06
+ptc,cell_area_um2,488547
+ptc,core_area_um2,4.0695e+06
+ptc,die_area_um2,4.12265e+06
+ptc,die_aspect,1.5
 ptc,excepted_endpoints,508
 ptc,exceptions,12
-ptc,hold_slack_ns,0.061201
+ptc,hold_slack_ns,0.031001
 ptc,max_delays_ns,78.333
 ptc,period_ns,13.333
-ptc,power_mw,106.173
-ptc,setup_slack_ns,0.566941
+ptc,power_mw,106.389
+ptc,setup_slack_ns,0.568723
 ptc,synth_cells,43201
-ptc,timed_endpoints,20710
-ptc,wire_length_um,2.58297e+06
+ptc,timed_endpoints,20750
+ptc,wire_length_um,2.57018e+06
+ptc_78,bench_cluster_rate_pct,100
+ptc_78,bench_latency_cycles,9
+ptc_78,cell_area_um2,488642
+ptc_78,core_area_um2,4.0695e+06
+ptc_78,die_area_um2,4.12265e+06
+ptc_78,die_aspect,1.5
+ptc_78,eco_cells_touched_pct,0.0170338
+ptc_78,excepted_endpoints,508
+ptc_78,exceptions,12
+ptc_78,hold_slack_ns,0.054198
+ptc_78,max_delays_ns,91.153
+ptc_78,period_ns,12.82
+ptc_78,power_mw,108.392
+ptc_78,setup_slack_ns,0.246426
+ptc_78,synth_cells,43201
+ptc_78,timed_endpoints,20750
+ptc_78,wire_length_um,2.57037e+06

@@ -9,47 +9,50 @@ and sends one trigger word nine cycles later. The ports, formats and rules are i
 [doc/interface.rst](doc/interface.rst), and the plan with its floorplan and clocking in
 [doc/plan.rst](doc/plan.rst).
 
-![Routed block, run5](runs/ptc_routed.png)
+![Routed block, run7](runs/ptc_routed.png)
 
-The picture shows run5 after routing: the road bank's four macros along the north edge
-(mirrored), the strip buffer's four along the south edge, and the routed standard cells of the
-middle band. Our own core clock tree is drawn alone in [runs/ptc_clock.png](runs/ptc_clock.png):
-the trunk leaves the south-west pin northwards, turns east in the middle band and splits into
-centres, branches, taps and leaves. Both pictures come from `make pictures`
-(`flow/scripts/picture.py`).
+The picture shows the 75 MHz layout of run7 after routing: the road bank's four macros along the
+north edge (mirrored), the strip buffer's four along the south edge, and the routed standard
+cells of the middle band. Our own clock trees are drawn alone in
+[runs/ptc_clock.png](runs/ptc_clock.png) (core) and [runs/ptc_clock_link.png](runs/ptc_clock_link.png)
+(link): each trunk leaves its pin, turns towards the centres and splits into branches, taps and
+leaves. The pictures come from `make pictures` (`flow/scripts/picture.py`).
 
-**The block is not signed off.** run4 (commit cfdea2b) ran `make signoff THREADS=8` in a fresh
-clone from an empty build folder, and run5 (commit acb49dd) repeated it with the fixes for
-run4's misses. run5's verdict is SIGNOFF OPEN: 28 checks pass, DRC, LVS, routing, antennas, slack,
-equivalence, gate-level runs, crossings, faults and IR drop among them, and the two that fail,
-electrical and clocks, are both on the link clock's stock tree and stand in `signoff/pending`
-with their figures. Our own checks all passed and each failed its bad input.
+**Both revisions are signed off.** run7 ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a
+fresh clone with an empty build folder, at commit d30ea87 (the clone started at 3d7098b and took
+the three following commits, which touch only `signoff/pending`, `signoff/ptc_78.toml` and the ECO
+round driver, before the steps that read them). It gave SIGNOFF PASS for `ptc` (75 MHz, 30 checks)
+and for `ptc_78` (78 MHz, the frozen 75 MHz layout after one ECO round), and every own check passed
+and failed its bad input. The 75 MHz layout is frozen at that commit, and `make` rebuilds it
+exactly at 8 threads.
 
 ## Targets and results
 
 All timing is at ss, 1.60 V, 100 C with 5% OCV (10% on the macros) and hold at ff, -40 C, 1.95 V,
 from sign-off's own extraction unless a row says otherwise. The design has one level, so its flat
-timing is the top's own timing.
+timing is the top's own timing. Every figure is from run7 (commit d30ea87). The margins are
+discussed in [doc/timing.rst](doc/timing.rst).
 
-| Target | Specification | Result | Run, commit |
+| Target | Specification | 75 MHz revision | 78 MHz revision |
 |---|---|---|---|
-| Core clock, first stepping | 13.333 ns, slack >= 0 | WNS +0.567 ns (sign-off, every corner and mode) | run5, acb49dd |
-| Core clock, second stepping | 12.820 ns, slack >= 0 | -0.221 ns at global route; the 78 MHz ECO is the next milestone | run5, acb49dd |
-| Hold | >= 0 | +0.061 ns at ff | run5, acb49dd |
-| Scan shift | 40 ns | WNS +7.69 ns | run5, acb49dd |
-| Insertion delay, skew | 3.5 ns, 0.7 ns at ss | 3.303 ns, 0.589 ns (`checks/clock_tree.py`, extracted) | run5, acb49dd |
-| Clock-pin slew | 150 ps at tt | 183.0 ps on seven link clock pins: open | run5, acb49dd |
-| Slew, capacitance | 0.75 ns, Liberty | 5 pins over at the link clock's root (0.948 ns): open | run5, acb49dd |
-| Throughput | 1 cluster per core cycle | 100% (`FIGURE cluster_rate_pct`) | run5, bench workload run |
-| Latency | at most 12 core cycles | 9 cycles | run5, bench workload run |
-| Size | planned 38,000 cells | 41,339 logic cells (sign-off), 52,523 placed | run5, acb49dd |
-| Outline | 3:2 at 46% starting utilization | core 2472.96 x 1648.32 um, die 2493.20 x 1670.08 um, 46.01% | run5, floorplan check |
-| Static IR drop | 3% per rail | 0.55% (8.9 mV), fed at the met5 strap ends | run5, acb49dd |
-| Power | none | 106.2 mW, about 68.5 mW of it the macros | run5, acb49dd |
-| Coverage | 90% lines and branches | 100% and 100% | run5 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run5 |
-| Routing, antennas, DRC, LVS | clean | clean | run5, acb49dd |
-| Scan chains | 8, shifted through | 8 chains, 4,753 flops pass (`checks/scan/run.py`) | run5, acb49dd |
+| Core clock | 13.333 ns, 12.820 ns; slack >= 0 | WNS +0.569 ns | WNS +0.246 ns |
+| Hold | >= 0 | +0.031 ns at ff | +0.054 ns at ff |
+| Scan shift | 40 ns | WNS +7.269 ns | +7.269 ns |
+| Insertion delay, skew | 3.5 ns, 0.7 ns at ss | core 3.304 and 0.463 ns, link 2.602 and 0.432 ns (`checks/clock_tree.py`) | the same trees |
+| Clock-pin slew | 150 ps at tt | 127.1 ps | 127.1 ps |
+| Slew, capacitance | 0.75 ns, Liberty | 0 pins over (worst 0.577 ns at an SRAM address pin) | 0 pins over |
+| Port budgets | cluster 45%, trigger 50%, hit link 10.0 ns | +2.974 and +4.365 ns left | +2.661 and +4.052 ns left |
+| ECO cells touched | at most 3% of the frozen standard cells | - | 13 of 52,832 (0.02%, `checks/eco_cells.py`) |
+| Throughput | 1 cluster per core cycle | 100% (`FIGURE cluster_rate_pct`) | 100% |
+| Latency | at most 12 core cycles | 9 cycles | 9 cycles |
+| Size | planned 38,000 cells | 41,339 logic cells (sign-off), 52,832 placed | 52,844 placed |
+| Outline | 3:2 die at 46% starting utilization | die 2486.76 x 1657.84 um (1.5000), core 2472.96 x 1648.32 um, 46.01% | the same |
+| Static IR drop | 3% per rail | 0.55% (8.8 mV), fed at the met5 strap ends | 0.56% |
+| Power | none | 106.4 mW, about 68.5 mW of it the macros | 108.4 mW |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Routing, antennas, DRC, LVS | clean | clean | clean |
+| Scan chains | 8, shifted through | 8 chains, 4,753 flops pass (`checks/scan/run.py`) | the same on the ECO netlist |
 
 ## Build and test
 
@@ -62,13 +65,18 @@ fails on a mutated floorplan) and `signoff run --early` on the placed database.
 |---|---|
 | `make ci` | everything that CI runs, about 25 minutes on 8 threads |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages into build/ptc/, each rerun only when its inputs' content changes |
-| `make signoff THREADS=8` | every stage to GDS, the whole `signoff run`, then the own checks; about 75 minutes |
+| `make signoff THREADS=8` | every stage to GDS, `signoff run` on the 75 MHz configuration, the ECO rounds, `signoff run` on the 78 MHz configuration, then the own checks on both; about 2 hours 45 minutes |
+| `make eco` | the ECO rounds of eco/ on a copy of the frozen layout, into build/ptc_78/ |
+| `make handoff` | the hand-off views of both revisions into build/handoff/ptc_75/ and ptc_78/: GDS, LEF abstract, Liberty at ss, tt and ff, Verilog with and without supplies, SPEF at each corner, SDC of each mode |
 | `make bench` | the bench through `signoff` |
 | `make model-check` | the reference model's tests |
-| `make floorplan-check` | our floorplan and scan-order check on the placed database |
+| `make floorplan-check` | our floorplan and scan-order check on the placed database, and its failing case |
 | `make fourstate-check` | our four-state Icarus check that no control output is unknown after a reset |
-| `make clock-check` | our insertion delay and skew check on the final layout, and its failing case |
+| `make clock-check` | our insertion delay and skew check of both clocks on the final layout, and its failing case |
 | `make scan-check` | our scan shift simulation through all eight chains, and its failing cases |
+| `make paths` | the worst path of each group at 13.333 and 12.820 ns, and its failing case |
+| `make eco-check` | our count of the cells the ECO touched and of frozen cells, pins and outline, and its failing cases |
+| `make floorplan-check-78`, `clock-check-78`, `scan-check-78`, `paths-78` | the same checks on the 78 MHz layout |
 | `make early` | `signoff run --early` on the placed database |
 | `make pictures` | the layout pictures in runs/ from the final DEF (`flow/scripts/picture.py`) |
 
@@ -88,20 +96,21 @@ Verilator, Icarus Verilog, KLayout, and Python 3 with pytest. The PDK is sky130A
 | model/ | the Python reference model, its tests and the generator of the bench's vectors |
 | constraints/ | SDC for the modes `func` and `shift`, and the flow's own |
 | flow/ | the Tcl flow: settings in flow/ptc/setup.tcl, stage scripts in flow/scripts/, floorplan, grid and scan in flow/ptc/ |
-| checks/ | our own checks: floorplan and scan order, four-state reset, scan shift, clock tree insertion and skew |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
-| tests/ | bench vectors (cases/), the review-finding fault patches (faults/) |
-| doc/ | interface, plan, integration notes, verification plan, design review |
+| checks/ | our own checks: floorplan and scan order, four-state reset, scan shift, clock tree insertion and skew, worst paths, ECO cell count |
+| signoff/ | the sign-off configurations of both revisions (ptc.toml, ptc_78.toml, shared settings in ptc_common.toml), the locked limits, the 78 MHz limits and the pending list |
+| tests/ | bench vectors and the bad inputs of our checks (cases/), the review-finding fault patches (faults/) |
+| doc/ | interface, plan, integration notes, timing margins, verification plan, design review |
+| eco/ | the ECO rounds of the 78 MHz revision, one Tcl file a round |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Open
 
-- The link clock keeps the stock tree builder, whose root sits far from its pin (0.948 ns slew)
-  and whose leaves under the strip buffer's write gates give 183 ps at tt. It needs a root of our
-  own at the pin and leaf sizing, as the core clock has.
-- The 78 MHz revision (12.820 ns) is the next milestone: -0.221 ns at global route in run5
-  (-0.011 ns in run4, before the repair after the antenna diodes).
-- Three mutants survive that nothing at the ports can show (signoff/pending).
-- gray_to_binary is written twice, in the cluster input and the hit link.
-- The RTL freeze is proposed at commit 0ec8d8e with the outline above (doc/interface.rst, RTL
-  freeze).
+- Release 1.0 (`signoff run --release` on both configurations) is the next step.
+- The 78 MHz revision keeps 0.246 ns of setup at ss, limited by the deep compare logic of the
+  sorting lanes (doc/timing.rst), and hold at ff keeps 31 ps at 75 MHz and 54 ps at 78 MHz.
+- The SRAMs have a typical view only and no power data, so every figure on a macro path, the
+  power and the IR drop are estimates.
+- gray_to_binary is written twice, in the cluster input and the hit link. The RTL is frozen at
+  commit 0ec8d8e, and the copy is left as it is.
+- The placer puts 16 registers of the hit link near the centre of the block, 1.4 mm from their
+  pins. They meet timing with 7.4 ns to spare, so no placement constraint was added.
