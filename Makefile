@@ -40,7 +40,7 @@ define stage
 	    echo $$sum > $$dir/$(1).hash; \
 	fi
 endef
-.PHONY: views synth floorplan place cts grt route finish ci-flow bench clean ci model-check \
+.PHONY: macro-views views synth floorplan place cts grt route finish ci-flow bench clean ci model-check \
 	floorplan-check early fourstate-check scan-check clock-check signoff pictures eco eco-check paths \
 	floorplan-check-78 clock-check-78 scan-check-78 paths-78 \
 	$(addprefix eco-round-,$(ECO_ROUNDS))
@@ -49,7 +49,7 @@ endef
 # The kit's LEF has no antenna data, so every input gets a gate area and the router can repair
 # long nets into the macro. The Liberty's 0.04 ns input transition is met by no cell, so it is
 # dropped here and a limit of our own is set in the SDC.
-views: $(VIEWS)
+macro-views: $(VIEWS)
 
 $(VIEW_DIR)/$(MACRO).lef: $(MACRO_DIR)/lef/$(MACRO).lef
 	@mkdir -p $(@D)
@@ -60,7 +60,7 @@ $(VIEW_DIR)/$(MACRO).lib: $(MACRO_DIR)/lib/$(MACRO)_TT_1p8V_25C.lib
 	sed '/^ *max_transition *: *0\.04 *;/d' $< > $@
 
 # stages
-synth: views
+synth: macro-views
 	$(call stage,1_synth,$(COMMON) $(RTL) flow/scripts/synth.tcl,$(YOSYS) -c flow/scripts/synth.tcl)
 
 floorplan: synth
@@ -234,3 +234,8 @@ bench:
 clean:
 	rm -rf $(BUILD_DIR) $(VIEW_DIR)
 include flow/views.mk
+
+# hand-off views of both revisions, with every stage and ECO round that they need
+views:
+	$(MAKE) eco
+	$(MAKE) handoff

@@ -12,7 +12,7 @@ behaviour are given in the Interface, and the floorplan and clocking in the Plan
 Views
 -----
 
-``make handoff`` builds the views of both revisions from the final databases, into
+``make views`` builds the views of both revisions from the final databases, into
 ``build/handoff/ptc_75/`` and ``build/handoff/ptc_78/``. They are not kept in the repository.
 
 =============================== ==================================================================

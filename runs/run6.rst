@@ -31,7 +31,8 @@ Both clock trees came from ``flow/ptc/clock.tcl``::
     Clock balance pass 6: leaves 3.057 to 3.507 ns, 0 drivers made weaker
     Clock balance pass 3: leaves 2.194 to 2.640 ns, 0 drivers made weaker
 
-The figures of the balancing are placement estimates at ss. The extracted ones are in the run7
+The figures of the balancing are placement estimates at ss. The layout is byte-identical to
+run7's, so the extracted clock figures and the worst path of each group are those of the run7
 record.
 
 The repair after the antenna diodes now ends with setup and hold repair at 12.820 ns. It fixed

@@ -51,8 +51,45 @@ Mutants                   30 of 30,      30 of 30,      sign-off mutants
                           20 of 20       20 of 20
 ========================= ============== ============== ======================================
 
-The worst paths of each group at both periods, and what limits them, are in the Timing margins
-document. The ECO round is recorded in the ECO record.
+Worst paths
+-----------
+
+``make paths`` on the 75 MHz layout, at ss in ``func`` with sign-off's parasitics. Each group's
+worst path is the same at both periods. Stages count logic cells and buffers after the launch
+pin, and the box spans the path's pins in um.
+
+========================= ======================================= ============ ======== ======== ===========================
+Group                     Start and end                           Stages       13.333   12.820   Box
+========================= ======================================= ============ ======== ======== ===========================
+SRAM read                 ``u_strip_buffer/u_back_even/u_macro/`` 0 + 2        +4.474   +4.218   (420, 463) to (1326, 480)
+                          ``dout1[25]`` to ``back_even_s2[25]``
+window to road unit       ``u_window/back_s3[7]`` to              6 + 3        +6.241   +5.728   (555, 554) to (1378, 801)
+                          ``road[0].u_road/lower_s4[3]``
+road unit to sorter       ``road[3].u_road/reach_s4[0]`` to       15 + 8       +0.569   +0.056   (940, 578) to (1135, 720)
+                          ``u_sorter/road[3].u_lane/key_s5[13]``
+merge to trigger          ``u_sorter/u_merge/bin_s8[1]`` to       6 + 0        +8.905   +8.392   (1621, 823) to (1698, 852)
+                          ``u_trigger_out/trg_data[19]``
+cluster inputs            ``clu_data[25]`` to                     1 + 5        +2.974   +2.661   (755, 1593) to (1238, 1658)
+                          ``u_road_bank/bank[1].mask[2]``
+trigger outputs           ``u_trigger_out/trg_data[18]`` to       0 + 2        +4.365   +4.052   (1654, 858) to (2486, 866)
+                          ``trg_data[18]``
+link domain               ``hit_tag[5]`` to                       6 + 16       +7.362   +7.362   (0, 262) to (1404, 839)
+                          ``u_hit_link/gap_s0``
+========================= ======================================= ============ ======== ======== ===========================
+
+The limiting group in the report's own lines::
+
+    road_sorter, road unit to sorter
+      start road[3].u_road/reach_s4[0]/Q (clk_core)
+      end   u_sorter/road[3].u_lane/key_s5[13]/D (clk_core)
+      arrival 14.830  required 15.399  slack 0.569  endpoints below zero 0
+      stages 23: logic 15, inverters 0, buffers 8
+      box (939.6, 577.8) to (1135.1, 719.7), 195.4 x 141.9
+      longest hop 136.0, load_slew1030/X to _40528_/C
+
+The same report on the 78 MHz layout gives +0.251 ns for that group at 12.820 ns and leaves the
+others unchanged. What limits each group is discussed in the Timing margins document, and the
+ECO round in the ECO record.
 
 Own checks
 ----------
@@ -79,3 +116,15 @@ its mutants.
 
 Nothing was left unchecked. The SRAM paths, power and IR drop rest on the macro's typical-only
 view and stated power, so those figures are estimates, as sign-off notes.
+
+Release 1.0
+-----------
+
+After the record was committed (commit 457d66e), ``signoff run --release`` ran on both
+configurations with run7's build in the clean clone, each with its own ``--out``::
+
+    SIGNOFF PASS ptc: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS ptc_78: 32 passed; not applicable: rebuilt, levels
+
+Both runs also passed the record check against runs/signoff.csv (18 and 19 figures) and the
+five review-finding faults.

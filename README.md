@@ -18,6 +18,10 @@ cells of the middle band. Our own clock trees are drawn alone in
 (link): each trunk leaves its pin, turns towards the centres and splits into branches, taps and
 leaves. The pictures come from `make pictures` (`flow/scripts/picture.py`).
 
+**Release 1.0 is commit 457d66e.** `signoff run --release` gave SIGNOFF PASS for `ptc` (75 MHz,
+31 checks) and for `ptc_78` (78 MHz, 32 checks) on run7's build at that commit, and nothing is
+open in `signoff/pending`.
+
 **Both revisions are signed off.** run7 ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a
 fresh clone with an empty build folder, at commit d30ea87 (the clone started at 3d7098b and took
 the three following commits, which touch only `signoff/pending`, `signoff/ptc_78.toml` and the ECO
@@ -67,7 +71,7 @@ fails on a mutated floorplan) and `signoff run --early` on the placed database.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages into build/ptc/, each rerun only when its inputs' content changes |
 | `make signoff THREADS=8` | every stage to GDS, `signoff run` on the 75 MHz configuration, the ECO rounds, `signoff run` on the 78 MHz configuration, then the own checks on both; about 2 hours 45 minutes |
 | `make eco` | the ECO rounds of eco/ on a copy of the frozen layout, into build/ptc_78/ |
-| `make handoff` | the hand-off views of both revisions into build/handoff/ptc_75/ and ptc_78/: GDS, LEF abstract, Liberty at ss, tt and ff, Verilog with and without supplies, SPEF at each corner, SDC of each mode |
+| `make views` (or `make handoff`) | the hand-off views of both revisions into build/handoff/ptc_75/ and ptc_78/: GDS, LEF abstract, Liberty at ss, tt and ff, Verilog with and without supplies, SPEF at each corner, SDC of each mode |
 | `make bench` | the bench through `signoff` |
 | `make model-check` | the reference model's tests |
 | `make floorplan-check` | our floorplan and scan-order check on the placed database, and its failing case |
@@ -105,7 +109,6 @@ Verilator, Icarus Verilog, KLayout, and Python 3 with pytest. The PDK is sky130A
 
 ## Open
 
-- Release 1.0 (`signoff run --release` on both configurations) is the next step.
 - The 78 MHz revision keeps 0.246 ns of setup at ss, limited by the deep compare logic of the
   sorting lanes (doc/timing.rst), and hold at ff keeps 31 ps at 75 MHz and 54 ps at 78 MHz.
 - The SRAMs have a typical view only and no power data, so every figure on a macro path, the
