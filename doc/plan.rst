@@ -383,7 +383,10 @@ starts within half a point of 46%.
 
 Each macro row is 4 x 479.78 + 60 + 200 + 60 = 2,239 um wide and centred, which leaves about
 113 um at each end. Each row and its channel take 60 + 397.5 = 457.5 um, and the middle band is
-1,644 - 2 x 457.5 = 729 um tall. Macros keep 60 um within a pair and 200 um at the centre gap,
+1,644 - 2 x 457.5 = 729 um tall. As built, each macro's top edge sits 0.8 um above a multiple of
+6.9 um, which routed cleanly on this kit, so the strip buffer row spans 65.60 to 463.10 um, the
+road bank row 1,190.30 to 1,587.80 um, and the middle band is 727.20 um tall. Macros keep 60 um
+within a pair and 200 um at the centre gap,
 and each macro has a 10 um halo with tap rows. Rows narrower than 14 um beside a macro get no
 taps and are removed.
 

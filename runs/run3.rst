@@ -44,9 +44,9 @@ constrained, exceptions and goals. The failures, with their cause::
 
 Figures of run3 at ss unless stated:
 
-========================= ========================== ==========================================
-Figure                    Value                      Source
-========================= ========================== ==========================================
+========================= =========================== ==============================================
+Figure                    Value                       Source
+========================= =========================== ==============================================
 Setup slack, func         +0.587 ns at 13.333 ns      sign-off, extracted
 Hold slack                +0.041 ns (ff, func)        sign-off
 Setup slack, shift        +7.779 ns at 40 ns          sign-off
@@ -57,7 +57,7 @@ Power                     104.5 mW, 68.7 of it macros sign-off, workload run
 Cells                     50,133 placed, 472,790 um2  sign-off placement
 Wire                      2.59 m, 383,906 vias        sign-off routing
 DRC, LVS, antennas        clean                       sign-off
-========================= ========================== ==========================================
+========================= =========================== ==============================================
 
 The scan check shifted through all eight chains of the final netlist (4,753 flops) and failed the
 swapped and skipped cases, as it must. The clock tree check failed the database with a delayed

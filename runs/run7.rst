@@ -31,25 +31,24 @@ it. ``rebuilt`` has no committed view to compare, and ``levels`` no hardened blo
 Figures
 -------
 
-========================= ============== ============== ======================================
-Figure                    75 MHz         78 MHz         Source
-========================= ============== ============== ======================================
-Setup slack, func, ss     +0.569 ns      +0.246 ns      sign-off, 13.333 and 12.820 ns
-Setup slack, func, tt, ff +4.883, +5.318 +4.570, +5.061 sign-off
-Hold slack, ff            +0.031 ns      +0.054 ns      sign-off
-Setup slack, shift        +7.269 ns      +7.269 ns      sign-off, 40 ns
-Core clock insertion, skew 3.304, 0.463  the same       ``checks/clock_tree.py``, ss, extracted
-Link clock insertion, skew 2.602, 0.432  the same       same
-Clock-pin slew at tt      127.1 ps       127.1 ps       sign-off clocks
-Worst slew at ss          0.577 ns       under 0.75 ns  sign-off electrical, SRAM address pin
-Static IR drop            0.55%          0.56%          sign-off, VPWR, ss
-Power                     106.4 mW       108.4 mW       sign-off, workload at the period
-Placed cells              52,832         52,844         sign-off placement
-Cell area                 488,547 um2    488,642 um2    same
-Wire                      2.570 m        2.570 m        sign-off routing
-Mutants                   30 of 30,      30 of 30,      sign-off mutants
-                          20 of 20       20 of 20
-========================= ============== ============== ======================================
+========================== ================== ================== =======================================
+Figure                     75 MHz             78 MHz             Source
+========================== ================== ================== =======================================
+Setup slack, func, ss      +0.569 ns          +0.246 ns          sign-off, 13.333 and 12.820 ns
+Setup slack, func, tt, ff  +4.883, +5.318 ns  +4.570, +5.061 ns  sign-off
+Hold slack, ff             +0.031 ns          +0.054 ns          sign-off
+Setup slack, shift         +7.269 ns          +7.269 ns          sign-off, 40 ns
+Core clock insertion, skew 3.304, 0.463 ns    the same           ``checks/clock_tree.py``, ss, extracted
+Link clock insertion, skew 2.602, 0.432 ns    the same           same
+Clock-pin slew at tt       127.1 ps           127.1 ps           sign-off clocks
+Worst slew at ss           0.577 ns           0.577 ns           sign-off electrical, SRAM address pin
+Static IR drop             0.55%              0.56%              sign-off, VPWR, ss
+Power                      106.4 mW           108.4 mW           sign-off, workload at the period
+Placed cells               52,832             52,844             sign-off placement
+Cell area                  488,547 um2        488,642 um2        same
+Wire                       2.570 m            2.570 m            sign-off routing
+Mutants                    30 of 30, 20 of 20 30 of 30, 20 of 20 sign-off mutants
+========================== ================== ================== =======================================
 
 Worst paths
 -----------
