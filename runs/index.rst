@@ -19,6 +19,8 @@ run5   sign-off  +0.567    0.0        0.061     0        0         52523 490,378
 run6   sign-off  +0.569    0.0        0.031     0        0         52832 488,547 um2, 50.5%
 run7   sign-off  +0.569    0.0        0.031     0        0         52832 488,547 um2, 50.5%
 run7   ECO 1     +0.246    0.0        0.054     0        0         52844 488,642 um2, 50.5%
+run8   sign-off  +0.569    0.0        0.031     0        0         52832 488,547 um2, 50.5%
+run8   ECO 1     +0.246    0.0        0.054     0        0         52844 488,642 um2, 50.5%
 ====== ========= ========= ========== ========= ======== ========= ===== ====================
 
 run1 was made at commit 0a3e902 (placement 704 s on 4 threads). Its WNS at the 78 MHz period
@@ -38,7 +40,9 @@ our own link clock tree. Its 75 MHz layout passed every check, and its stops (st
 a fault in the ECO driver, the 78 MHz power workload) were fixed before run7 reached them. run7
 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone at commit d30ea87 and the
 first SIGNOFF PASS, for both revisions. Its 75 MHz layout is byte-identical to run6's. The ECO
-row is the 78 MHz revision at 12.820 ns, the other rows are at 13.333 ns.
+rows are the 78 MHz revision at 12.820 ns, the other rows are at 13.333 ns. run8 repeats run7 at
+one commit, 198ef46, with no change during the run, adds ``make views``, and gives
+byte-identical layouts.
 
 Records:
 
@@ -49,4 +53,5 @@ Records:
 - `run4 and run5, clean checkout to sign-off <run4.rst>`_
 - `run6, frozen outline, own link clock tree, first ECO round <run6.rst>`_
 - `run7, clean checkout to SIGNOFF PASS for both revisions <run7.rst>`_
+- `run8, one commit, clean checkout, both revisions and the views <run8.rst>`_
 - `ECO rounds of the 78 MHz revision <eco.rst>`_

@@ -20,15 +20,19 @@ leaves. The pictures come from `make pictures` (`flow/scripts/picture.py`).
 
 **Release 1.0 is commit 457d66e.** `signoff run --release` gave SIGNOFF PASS for `ptc` (75 MHz,
 31 checks) and for `ptc_78` (78 MHz, 32 checks) on run7's build at that commit, and nothing is
-open in `signoff/pending`.
+open in `signoff/pending`. The commits after it add records, docs, run8 and the `make views`
+target, and leave every flow, constraint and sign-off input as it was.
 
 **Both revisions are signed off.** run7 ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a
 fresh clone with an empty build folder, at commit d30ea87 (the clone started at 3d7098b and took
 the three following commits, which touch only `signoff/pending`, `signoff/ptc_78.toml` and the ECO
 round driver, before the steps that read them). It gave SIGNOFF PASS for `ptc` (75 MHz, 30 checks)
 and for `ptc_78` (78 MHz, the frozen 75 MHz layout after one ECO round), and every own check passed
-and failed its bad input. The 75 MHz layout is frozen at that commit, and `make` rebuilds it
-exactly at 8 threads.
+and failed its bad input. run8 repeated it at one commit, 198ef46, with nothing pulled during the
+run, followed by `make views`: both verdicts were SIGNOFF PASS again, every own check passed, and
+both layouts came out byte-identical to run7's. The 75 MHz layout is frozen, and `make` rebuilds it
+exactly at 8 threads from any commit since d30ea87 (the later commits change only records, docs
+and the view targets).
 
 ## Targets and results
 
@@ -69,7 +73,7 @@ fails on a mutated floorplan) and `signoff run --early` on the placed database.
 |---|---|
 | `make ci` | everything that CI runs, about 25 minutes on 8 threads |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages into build/ptc/, each rerun only when its inputs' content changes |
-| `make signoff THREADS=8` | every stage to GDS, `signoff run` on the 75 MHz configuration, the ECO rounds, `signoff run` on the 78 MHz configuration, then the own checks on both; about 2 hours 45 minutes |
+| `make signoff THREADS=8` | every stage to GDS, `signoff run` on the 75 MHz configuration, the ECO rounds, `signoff run` on the 78 MHz configuration, then the own checks on both; about 2 hours 10 minutes on 8 threads |
 | `make eco` | the ECO rounds of eco/ on a copy of the frozen layout, into build/ptc_78/ |
 | `make views` (or `make handoff`) | the hand-off views of both revisions into build/handoff/ptc_75/ and ptc_78/: GDS, LEF abstract, Liberty at ss, tt and ff, Verilog with and without supplies, SPEF at each corner, SDC of each mode |
 | `make bench` | the bench through `signoff` |
