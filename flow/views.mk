@@ -11,13 +11,22 @@ HANDOFF_DB_78 ?= $(ECO_DIR)/6_final.odb
 HANDOFF_PERIOD_75 = 13.333
 HANDOFF_PERIOD_78 = 12.820
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_SUPPLY_ss_100C_1v60 = 1.60
+HANDOFF_SUPPLY_tt_025C_1v80 = 1.80
+HANDOFF_SUPPLY_ff_n40C_1v95 = 1.95
 HANDOFF_FILES = ptc.gds ptc.v ptc.pg.v ptc.lef ptc_func.sdc ptc_shift.sdc ptc_func_model.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),ptc_$(corner).spef ptc_$(corner).lib)
 HANDOFF_SCRIPTS = flow/scripts/views.tcl flow/ptc/setup.tcl $(wildcard flow/lib/*.tcl)
+HANDOFF_MODEL_CHECK = checks/model_check.tcl checks/chip_top.v
+
+# Models as write_timing_model leaves them, and the chip-level checks of the models, are kept
+# beside the hand-off folders.
+HANDOFF_RAW = $(HANDOFF_DIR)/raw
+HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
 
 .PHONY: handoff handoff-75 handoff-78
 
-handoff: handoff-75 handoff-78
+handoff: handoff-75 handoff-78 handoff-faults
 
 # one OpenROAD session
 # $(call handoff_session,VIEW,REVISION,VARIABLES)
@@ -51,6 +60,13 @@ define handoff_ports
 	echo "$(1): $$(echo "$$bits" | wc -l) port bits, every one a pin"
 endef
 
+# chip-level timing of a model
+# sta reads the model with the corner's cells and times it in checks/chip_top.v. The full
+# reports go to the log and the slack of each arc to the report.
+# $(call handoff_model_check,LIBERTY,CORNER,SDC,LOG)
+handoff_model_check = MODEL_LIB=$(1) MODEL_CORNER=$(2) MODEL_SDC=$(3) \
+	sta -no_init -no_splash -exit checks/model_check.tcl > $(4) 2>&1
+
 # driving cells out of an SDC
 # The timing model keeps every set_driving_cell and counts the cell into each input arc, so the
 # model is written from a copy without them. write_sdc gives each port its own line.
@@ -80,7 +96,8 @@ endef
 define handoff_revision
 handoff-$(1): $(2)/MANIFEST.txt
 
-$(2)/MANIFEST.txt: $(addprefix $(2)/,$(HANDOFF_FILES)) $(3)
+$(2)/MANIFEST.txt: $(addprefix $(2)/,$(HANDOFF_FILES)) \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/ptc_$(1)/ptc_$(corner).rpt) $(3)
 	$$(call handoff_manifest,$(1))
 
 $(2)/ptc.gds: $(3:.odb=.gds) $(3)
@@ -88,13 +105,13 @@ $(2)/ptc.gds: $(3:.odb=.gds) $(3)
 	cp $$< $$@
 	@if [ ! -s $$@ ]; then echo "$$@: empty"; exit 1; fi
 
-$(2)/ptc.v: $(3) $(HANDOFF_SCRIPTS)
+$(2)/ptc.v: $(3) $(HANDOFF_SCRIPTS) $(VIEW_DIR)/$(MACRO).lib
 	$$(call handoff_session,verilog,$(1))
 
-$(2)/ptc.pg.v: $(3) $(HANDOFF_SCRIPTS)
+$(2)/ptc.pg.v: $(3) $(HANDOFF_SCRIPTS) $(VIEW_DIR)/$(MACRO).lib
 	$$(call handoff_session,verilog_pg,$(1))
 
-$(2)/ptc.lef: $(3) $(HANDOFF_SCRIPTS)
+$(2)/ptc.lef: $(3) $(HANDOFF_SCRIPTS) $(VIEW_DIR)/$(MACRO).lib
 	$$(call handoff_session,lef,$(1))
 
 $(2)/ptc_func.sdc $(2)/ptc_shift.sdc: $(2)/ptc_%.sdc: $(3) $(HANDOFF_SCRIPTS) $(CONSTRAINTS) $(VIEW_DIR)/$(MACRO).lib
@@ -103,16 +120,78 @@ $(2)/ptc_func.sdc $(2)/ptc_shift.sdc: $(2)/ptc_%.sdc: $(3) $(HANDOFF_SCRIPTS) $(
 $(2)/ptc_func_model.sdc: $(2)/ptc_func.sdc
 	$$(call handoff_undriven)
 
-$(2)/ptc_%.spef: $(3) $(HANDOFF_SCRIPTS)
+$(2)/ptc_%.spef: $(3) $(HANDOFF_SCRIPTS) $(VIEW_DIR)/$(MACRO).lib
 	$$(call handoff_session,spef,$(1),HANDOFF_CORNER=$$*)
 
-$(2)/ptc_%.lib: $(2)/ptc_%.spef $(2)/ptc_func_model.sdc $(2)/ptc.v $(3) $(HANDOFF_SCRIPTS) $(VIEW_DIR)/$(MACRO).lib
+# Make would remove the raw models as intermediate files.
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RAW)/ptc_$(1)/ptc_$(corner).lib)
+
+$(HANDOFF_RAW)/ptc_$(1)/ptc_%.lib: $(2)/ptc_%.spef $(2)/ptc_func_model.sdc $(2)/ptc.v $(3) $(HANDOFF_SCRIPTS) \
+	    $(VIEW_DIR)/$(MACRO).lib
 	$$(call handoff_session,liberty,$(1),HANDOFF_CORNER=$$* HANDOFF_SPEF=$$< HANDOFF_SDC=$(2)/ptc_func_model.sdc)
+
+# write_timing_model gives VPWR and VGND as plain input pins, so they are made pg pins here.
+$(2)/ptc_%.lib: $(HANDOFF_RAW)/ptc_$(1)/ptc_%.lib flow/scripts/liberty_supplies.py
+	python3 flow/scripts/liberty_supplies.py $$< $$@ --supply $$(HANDOFF_SUPPLY_$$*)
 	$$(call handoff_ports,$$@,$(2)/ptc.v)
+
+$(HANDOFF_CHECKS)/ptc_$(1)/ptc_%.rpt: $(2)/ptc_%.lib $(2)/ptc_func.sdc $(HANDOFF_MODEL_CHECK)
+	@mkdir -p $$(@D)
+	@if ! $$(call handoff_model_check,$$<,$$*,$(2)/ptc_func.sdc,$$(@:.rpt=.log)); then \
+	    tail -n 20 $$(@:.rpt=.log); echo "$$<: model check failed"; exit 1; \
+	fi
+	grep '^model_check:' $$(@:.rpt=.log) > $$@
+	@cat $$@
 endef
 
 $(eval $(call handoff_revision,75,$(HANDOFF_DIR)/ptc_75,$(HANDOFF_DB_75)))
 $(eval $(call handoff_revision,78,$(HANDOFF_DIR)/ptc_78,$(HANDOFF_DB_78)))
+
+# bad inputs
+# The raw typical model of the 75 MHz revision still has its supplies as signal pins, so the
+# model check must fail on it, and for that reason, since a check that cannot run fails too.
+# The supply script must refuse the same model without VPWR, cut short, or at another supply.
+HANDOFF_RAW_MODEL = $(HANDOFF_RAW)/ptc_75/ptc_tt_025C_1v80.lib
+HANDOFF_FAULTS = $(HANDOFF_CHECKS)/faults
+
+.PHONY: handoff-faults
+
+handoff-faults: $(HANDOFF_FAULTS)/raw_model.rpt $(HANDOFF_FAULTS)/supplies.rpt
+
+$(HANDOFF_FAULTS)/raw_model.rpt: $(HANDOFF_RAW_MODEL) $(HANDOFF_DIR)/ptc_75/ptc_func.sdc $(HANDOFF_MODEL_CHECK)
+	@mkdir -p $(@D)
+	@if $(call handoff_model_check,$<,tt_025C_1v80,$(HANDOFF_DIR)/ptc_75/ptc_func.sdc,$(@:.rpt=.log)); then \
+	    echo "$<: model check passed a model with VPWR and VGND as signal pins"; exit 1; \
+	fi
+	@if ! grep -q '^model_check: FAIL .*VPWR is a pin of direction input' $(@:.rpt=.log); then \
+	    tail -n 20 $(@:.rpt=.log); echo "$<: model check failed, but not on the supply pins"; exit 1; \
+	fi
+	grep '^model_check: FAIL' $(@:.rpt=.log) > $@
+	@cat $@
+	@echo "model check fails the raw model, as it must"
+
+# $(call handoff_refused,LIBERTY,SUPPLY)
+define handoff_refused
+	@if python3 flow/scripts/liberty_supplies.py $(1) $(1:.lib=_out.lib) --supply $(2) 2> $(1:.lib=.err); then \
+	    echo "$(1): the supply script passed it"; exit 1; \
+	fi
+	@if [ "$$(wc -l < $(1:.lib=.err))" != 1 ] || ! grep -q '^liberty_supplies.py: ' $(1:.lib=.err); then \
+	    cat $(1:.lib=.err); echo "$(1): the supply script failed without a reason of its own"; exit 1; \
+	fi
+	@cat $(1:.lib=.err) >> $@
+endef
+
+$(HANDOFF_FAULTS)/supplies.rpt: $(HANDOFF_RAW_MODEL) flow/scripts/liberty_supplies.py
+	@mkdir -p $(@D)
+	@: > $@
+	sed '/pin("VPWR")/,/}/d' $< > $(@D)/no_power.lib
+	head -n 200 $< > $(@D)/truncated.lib
+	cp $< $(@D)/other_supply.lib
+	$(call handoff_refused,$(@D)/no_power.lib,1.80)
+	$(call handoff_refused,$(@D)/truncated.lib,1.80)
+	$(call handoff_refused,$(@D)/other_supply.lib,1.60)
+	@cat $@
+	@echo "supply script refuses the three bad models, as it must"
 
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL := $(handoff_goal)
