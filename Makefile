@@ -226,7 +226,13 @@ signoff: finish
 	    echo $$status > $(SIGNOFF_OUT_78).status
 	$(MAKE) fourstate-check floorplan-check clock-check scan-check paths
 	$(MAKE) eco-check floorplan-check-78 clock-check-78 scan-check-78 paths-78
+	$(MAKE) hashes
 	@exit $$(( $$(cat $(SIGNOFF_OUT).status) || $$(cat $(SIGNOFF_OUT_78).status) ))
+
+# SHA-256 of both revisions' final databases and layouts, for the run record
+hashes:
+	sha256sum $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds \
+	    | tee build/final.sha256
 
 bench:
 	signoff run signoff/ptc.toml --only design,bench --out build/signoff-bench

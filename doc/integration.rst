@@ -6,7 +6,7 @@ signed off in run7 (commit d30ea87). The
 first stepping runs the core at 75 MHz and the second at 78 MHz. The second is made by timing
 ECO rounds on the frozen 75 MHz layout. Both revisions therefore share the outline, pins,
 macros, power grid, clock tree and flip-flops, and differ only in standard cells that were
-resized, buffered or moved (at most 3% of them). The ports, formats, registers and reset
+resized, added or removed (at most 3% of them). The ports, formats, registers and reset
 behaviour are given in the Interface, and the floorplan and clocking in the Plan.
 
 Views
@@ -23,7 +23,8 @@ File                            Content
                                 met5 blocked over the whole outline
 ``ptc_ss_100C_1v60.lib``,       timing models at ss, tt and ff, each written in a session with
 ``ptc_tt_025C_1v80.lib``,       only its corner loaded, from the ``func`` SDC without the driving
-``ptc_ff_n40C_1v95.lib``        cells, with that corner's extracted parasitics
+``ptc_ff_n40C_1v95.lib``        cells, with that corner's extracted parasitics, and with VPWR and
+                                VGND as supply pins
 ``ptc.v``, ``ptc.pg.v``         gate-level netlist with scan, without and with supply pins
 ``ptc_ss_100C_1v60.spef`` and   parasitics extracted from the final layout with the kit's rules
 the tt and ff files
@@ -35,7 +36,16 @@ the tt and ff files
 =============================== ==================================================================
 
 The timing models carry no derate and no port budgets, so the chip applies its own on-chip
-variation to the block's arcs. The SRAMs have a typical view only, which is used at every
+variation to the block's arcs. Each model declares VPWR as its primary power and VGND as its
+primary ground pin, with a voltage map at its corner's supply (1.60 V at ss, 1.80 V at tt and
+1.95 V at ff), and every signal pin names them as its related supply pins, so a chip timer sees
+no extra signal inputs. ``write_timing_model`` writes the supplies as plain input pins, so
+``flow/scripts/liberty_supplies.py`` rewrites them in each model that ``make views`` builds.
+Before a folder is complete, OpenSTA loads each model with the corner's cell library into a
+small chip netlist (``checks/chip_top.v``) and times a chip register into ``clu_valid`` and
+``hit_valid`` and ``clu_ready`` and ``hit_ready`` into a chip register. The same check must
+fail on the model as written, with its supplies as signal pins, and ``make views`` stops if it
+does not. The SRAMs have a typical view only, which is used at every
 corner, so every arc through a macro is an estimate.
 
 Outline and pins
@@ -123,5 +133,6 @@ Macros
 
 The eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros come with a typical view only (TT,
 1.8 V, 25 C). We time them with that view at both corners and a derate of 10%, and any figure
-on a path to or from a macro is an estimate. The macros carry no power data either, and the
-power figures assume 6 mW for each.
+on a path to or from a macro is an estimate. Their view gives an internal power for each
+clock edge but nothing for the array, so sign-off adds the stated 6 mW of each macro to the
+view's own figure, and both parts of the macros' power are estimates.

@@ -93,3 +93,9 @@ max = 1.5001
 figure = "eco_cells_touched_pct"
 value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 3.0
+
+# power on the sustained workload at ss and 12.820 ns, at most the 75 MHz revision's figure of
+# release 1.0
+[[goal]]
+figure = "power_mw"
+max = 106.4

@@ -58,9 +58,68 @@ foreach net [$block getNets] {
 }
 puts "ECO $round: $frozen cells frozen"
 
-# Masters and places before the edits
+# Masters, places and nets before the edits
 foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    set before($name) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            set connected($name/[[$iterm getMTerm] getName]) [$net getName]
+        }
+    }
+}
+
+# Buffer removal for the rounds
+# remove_buffers moves the loads onto the routed net of the driver, which incremental global
+# routing cannot follow (GRT-0703). Here both nets give their pins to a new, unrouted net, as a
+# buffer insertion does, and the router then routes it whole. A frozen register keeps its master
+# and place and only has its pin moved to the new net. A buffer on a dont-touch net stays, and so
+# does one that feeds a scan input, since the rounds judge the removals in func mode only.
+proc remove_routed_buffers {names} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { lappend nets [$iterm getNet] }
+        }
+        if {[llength $nets] != 2 || "NULL" in $nets} continue
+        if {[[lindex $nets 0] isDoNotTouch] || [[lindex $nets 1] isDoNotTouch]} continue
+        set scan 0
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] in {SCD SCE}} { set scan 1 }
+            }
+        }
+        if {$scan} continue
+        set net_name [[lindex $nets 0] getName]
+        set joined [odb::dbNet_create $block ${net_name}_joined]
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set owner [$iterm getInst]
+                if {$owner eq $inst} continue
+                set frozen [$owner isDoNotTouch]
+                $owner setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $joined
+                $owner setDoNotTouch $frozen
+            }
+            foreach bterm [$net getBTerms] {
+                $bterm disconnect
+                $bterm connect $joined
+            }
+        }
+        foreach iterm [$inst getITerms] { $iterm disconnect }
+        odb::dbInst_destroy $inst
+        foreach net $nets { odb::dbNet_destroy $net }
+        $joined rename $net_name
+        puts "ECO: joined $name $net_name"
+        incr removed
+    }
+    puts "ECO: [llength $names] buffers listed, $removed removed"
 }
 
 # the round's edits
@@ -96,16 +155,17 @@ set_placement_padding -masters $tie_cell -left 0 -right 0
 check_placement -verbose
 
 # wires of the nets whose pins changed or moved
+# A pin that the edits moved to another net, as a pin swap does, is rerouted with that net.
 array set rerouted {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[info exists before($name)] && $before($name) eq $now} {
-        continue
-    }
+    set same [expr {[info exists before($name)] && $before($name) eq $now}]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set pin $name/[[$iterm getMTerm] getName]
+        if {!$same || ![info exists connected($pin)] || $connected($pin) ne [$net getName]} {
             set rerouted([$net getName]) $net
         }
     }
@@ -119,7 +179,13 @@ puts "ECO $round: [llength $changed] cells added or resized, [array size reroute
 global_route -end_incremental -congestion_report_file [report_file ${stage}_congestion.rpt]
 
 # routing and antennas
+# A trial (ECO_TRIAL=1) stops after the first route with its antenna report, from which a power
+# round learns which joined nets break the rule.
 detailed_route -output_drc [report_file ${stage}_drc.rpt] -droute_end_iter 64 -verbose 1
+if {[setting ECO_TRIAL 0]} {
+    check_antennas -report_file [report_file ${stage}_trial_antennas.rpt]
+    exit
+}
 for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
     repair_antennas -ratio_margin 30
     detailed_route -output_drc [report_file ${stage}_drc.rpt] -droute_end_iter 64 -verbose 1

@@ -53,7 +53,7 @@ discussed in [doc/timing.rst](doc/timing.rst).
 | ECO cells touched | at most 3% of the frozen standard cells | - | 13 of 52,832 (0.02%, `checks/eco_cells.py`) |
 | Throughput | 1 cluster per core cycle | 100% (`FIGURE cluster_rate_pct`) | 100% |
 | Latency | at most 12 core cycles | 9 cycles | 9 cycles |
-| Size | planned 38,000 cells | 41,339 logic cells (sign-off), 52,832 placed | 52,844 placed |
+| Size | planned 38,000 cells | 43,201 cells in the synthesized netlist (sign-off's `synth_cells`); 52,832 placed | 52,844 placed |
 | Outline | 3:2 die at 46% starting utilization | die 2486.76 x 1657.84 um (1.5000), core 2472.96 x 1648.32 um, 46.01% | the same |
 | Static IR drop | 3% per rail | 0.55% (8.8 mV), fed at the met5 strap ends | 0.56% |
 | Power | none | 106.4 mW, about 68.5 mW of it the macros | 108.4 mW |
@@ -75,7 +75,8 @@ fails on a mutated floorplan) and `signoff run --early` on the placed database.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages into build/ptc/, each rerun only when its inputs' content changes |
 | `make signoff THREADS=8` | every stage to GDS, `signoff run` on the 75 MHz configuration, the ECO rounds, `signoff run` on the 78 MHz configuration, then the own checks on both; about 2 hours 10 minutes on 8 threads |
 | `make eco` | the ECO rounds of eco/ on a copy of the frozen layout, into build/ptc_78/ |
-| `make views` (or `make handoff`) | the hand-off views of both revisions into build/handoff/ptc_75/ and ptc_78/: GDS, LEF abstract, Liberty at ss, tt and ff, Verilog with and without supplies, SPEF at each corner, SDC of each mode |
+| `make hashes` | SHA-256 of both revisions' final databases and GDS, into build/final.sha256 (also run by `make signoff`) |
+| `make views` (or `make handoff`) | the hand-off views of both revisions into build/handoff/ptc_75/ and ptc_78/: GDS, LEF abstract, Liberty at ss, tt and ff with supply pins, Verilog with and without supplies, SPEF at each corner, SDC of each mode; each model is timed in a chip netlist by OpenSTA, and that check must fail on the model as written |
 | `make bench` | the bench through `signoff` |
 | `make model-check` | the reference model's tests |
 | `make floorplan-check` | our floorplan and scan-order check on the placed database, and its failing case |
@@ -108,7 +109,7 @@ Verilator, Icarus Verilog, KLayout, and Python 3 with pytest. The PDK is sky130A
 | signoff/ | the sign-off configurations of both revisions (ptc.toml, ptc_78.toml, shared settings in ptc_common.toml), the locked limits, the 78 MHz limits and the pending list |
 | tests/ | bench vectors and the bad inputs of our checks (cases/), the review-finding fault patches (faults/) |
 | doc/ | interface, plan, integration notes, timing margins, verification plan, design review |
-| eco/ | the ECO rounds of the 78 MHz revision, one Tcl file a round |
+| eco/ | the ECO rounds of the 78 MHz revision, one Tcl file a round, and the power analysis scripts that generated rounds 2 and 3 |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Open
