@@ -146,17 +146,25 @@ No round moves cells.
 Round 2
 ~~~~~~~
 
-Removals save more for each cell touched, so round 2 takes the 443 removals first.
-``eco/power_plan.tcl`` then sizes the cells that share no net with a removed buffer, since their
-savings were measured with the buffer in place, up to the rest of the budget.
-``eco/power_round.py`` writes both into ``eco/round2.tcl``. The commands were::
+Removals save more for each cell touched, so round 2 takes the removals first and sizes only
+cells that share no net with a removed buffer, since their savings were measured with the
+buffer in place. The plan with those cells excluded found 950 resizes worth an estimated
+0.73 mW, and 1,100 were worth only 0.01 mW more. A trial route of the 443 removals and 1,100
+resizes still broke the antenna rule on 32 nets, and its repair put in 322 diodes. The second
+trial route of the 443 removals with the 950 resizes named those nets, and ``eco/power_round.py``
+left out the 19 removals and 13 resizes on them. Round 2 is therefore 424 removals and 937
+resizes, 1,361 cells, estimated at about 1.4 mW. The commands were::
 
     python3 eco/power_removal.py --signoff SIGNOFF --db build/ptc_78/round1.odb \
         --work W --output W/removals.txt --source "run8 (78 MHz layout after round 1)"
-    ECO_TRIAL=1 with the 501 removals as round 2: the trial antenna report
-    PLAN_EXCLUDE=W/removals.txt PLAN_BUDGET=1100 PLAN_SPEF_SLOW=build/ptc_78/round1_end_slow.spef \
+    ECO_TRIAL=1 ECO_ROUND=2 ECO_DIR=T ECO_START=build/ptc_78/round1.odb \
+        openroad -exit flow/scripts/eco.tcl      (with the candidate round as eco/round2.tcl)
+    PLAN_EXCLUDE=W/removals.txt PLAN_BUDGET=950 PLAN_DB=build/ptc_78/round1.odb \
+        PLAN_SPEF_SLOW=build/ptc_78/round1_end_slow.spef \
         PLAN_SPEF_FAST=build/ptc_78/round1_end_fast.spef openroad -exit eco/power_plan.tcl
-    openroad -python -exit eco/power_round.py --removals W/removals.txt --plan PLAN \
-        --antenna TRIAL_ANTENNAS --joined TRIAL_LOG --budget 1560 --round 2 ...
+    openroad -python -exit eco/power_round.py --db build/ptc_78/round1.odb \
+        --removals W/removals.txt --plan PLAN --antenna T/reports/round2_trial_antennas.rpt \
+        --joined TRIAL_LOG --budget 1500 --round 2 --output eco/round2.tcl
 
-where SIGNOFF is run8's ``ptc_78`` sign-off folder, for its activity.
+SIGNOFF is run8's ``ptc_78`` sign-off folder, for its activity. The first trial (501 removals)
+left out 58 removals, the second 19 more and 13 resizes.

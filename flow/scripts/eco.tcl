@@ -186,8 +186,14 @@ if {[setting ECO_TRIAL 0]} {
     check_antennas -report_file [report_file ${stage}_trial_antennas.rpt]
     exit
 }
+# A round may lower the repair's ratio margin (antenna_margin). At 30% the repair puts a diode on
+# every pin of a long net within 30% of the limit, over 20 for a joined net of the power round,
+# and every diode counts against the cell budget.
+if {![info exists antenna_margin]} {
+    set antenna_margin 30
+}
 for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
-    repair_antennas -ratio_margin 30
+    repair_antennas -ratio_margin $antenna_margin
     detailed_route -output_drc [report_file ${stage}_drc.rpt] -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file [report_file ${stage}_antennas.rpt]
