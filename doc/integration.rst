@@ -111,9 +111,13 @@ even load is I x R / 2 from one end and I x R / 8 from both.
 The specification's limit of 3% per rail applies to the static drop inside the block, measured
 from the strap ends at the power of the sustained workload. The drop of the chip grid up to
 those ends adds to it and belongs to the chip's share. Sign-off measured 106.4 mW at 75 MHz and
-108.4 mW at 78 MHz on the sustained workload at ss, of which about 69 mW is the macros' stated
-6 mW each, and a static drop of 0.55% (8.8 mV) on VPWR and 0.52% on VGND at 75 MHz, 0.56% and
-0.53% at 78 MHz. Since the SRAMs carry no power data, the power and the drop are estimates.
+108.4 mW at 78 MHz on the sustained workload at ss. Of these, 48.0 mW is the macros' stated 6 mW
+each, which sign-off adds to the macro view's own internal power, 20.5 mW at 75 MHz and 21.2 mW at
+78 MHz. The standard cells draw the rest, 37.9 and 39.2 mW. Both parts of the macros' power are
+estimates, since the view gives one figure for each clock edge and nothing for the array. The
+static drop is 0.55% (8.8 mV) on VPWR and 0.52% on VGND at 75 MHz, and 0.56% and 0.53% at
+78 MHz. The 78 MHz revision was to be brought to 106.4 mW in release 1.1, which is not done
+(the run record Power of the 78 MHz revision).
 
 Scan and test
 -------------

@@ -214,7 +214,7 @@ for {set pass 0} {$pass < 30} {incr pass} {
         }
     }
     # A smaller cell has less gate area, so a long net into it can break the antenna rule.
-    set report [file rootname $output]_antennas.rpt
+    set report [setting PLAN_WORK build/ptc_78]/plan_antennas.rpt
     check_antennas -report_file $report
     set stream [open $report]
     foreach net_name [regexp -all -inline -line {^Net: (\S+)} [read $stream]] {

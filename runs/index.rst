@@ -21,6 +21,8 @@ run7   sign-off  +0.569    0.0        0.031     0        0         52832 488,547
 run7   ECO 1     +0.246    0.0        0.054     0        0         52844 488,642 um2, 50.5%
 run8   sign-off  +0.569    0.0        0.031     0        0         52832 488,547 um2, 50.5%
 run8   ECO 1     +0.246    0.0        0.054     0        0         52844 488,642 um2, 50.5%
+run9   sign-off  +0.569    0.0        0.031     0        0         52832 488,547 um2, 50.5%
+trial  ECO 3     +0.253    0.0        0.057     0        0         52473 473,701 um2, 50.1%
 ====== ========= ========= ========== ========= ======== ========= ===== ====================
 
 run1 was made at commit 0a3e902 (placement 704 s on 4 threads). Its WNS at the 78 MHz period
@@ -42,7 +44,9 @@ is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone at commit 
 first SIGNOFF PASS, for both revisions. Its 75 MHz layout is byte-identical to run6's. The ECO
 rows are the 78 MHz revision at 12.820 ns, the other rows are at 13.333 ns. run8 repeats run7 at
 one commit, 198ef46, with no change during the run, adds ``make views``, and gives
-byte-identical layouts.
+byte-identical layouts. run9, a fresh clone for release 1.1, gave the 75 MHz layout of
+release 1.0 byte for byte. The trial row is the 78 MHz layout after the power trial rounds,
+built and signed off in the working checkout at 24b8f3a; it is not the revision.
 
 Records:
 
@@ -54,4 +58,6 @@ Records:
 - `run6, frozen outline, own link clock tree, first ECO round <run6.rst>`_
 - `run7, clean checkout to SIGNOFF PASS for both revisions <run7.rst>`_
 - `run8, one commit, clean checkout, both revisions and the views <run8.rst>`_
+- `run9, fresh clone for release 1.1, and the 78 MHz trial rounds <run9.rst>`_
 - `ECO rounds of the 78 MHz revision <eco.rst>`_
+- `Power of the 78 MHz revision <power.rst>`_

@@ -143,8 +143,8 @@ capacitance over its wire length). The best 1,000 moves together would save at m
 0.24 uW a cell, less than either edit above, before legalization and rerouting take their share.
 No round moves cells.
 
-Round 2
-~~~~~~~
+Trial round 2
+~~~~~~~~~~~~~
 
 Removals save more for each cell touched, so round 2 takes the removals first and sizes only
 cells that share no net with a removed buffer, since their savings were measured with the
@@ -152,19 +152,54 @@ buffer in place. The plan with those cells excluded found 950 resizes worth an e
 0.73 mW, and 1,100 were worth only 0.01 mW more. A trial route of the 443 removals and 1,100
 resizes still broke the antenna rule on 32 nets, and its repair put in 322 diodes. The second
 trial route of the 443 removals with the 950 resizes named those nets, and ``eco/power_round.py``
-left out the 19 removals and 13 resizes on them. Round 2 is therefore 424 removals and 937
+left out the 19 removals and 13 resizes on them. Trial round 2 is therefore 424 removals and 937
 resizes, 1,361 cells, estimated at about 1.4 mW. The commands were::
 
     python3 eco/power_removal.py --signoff SIGNOFF --db build/ptc_78/round1.odb \
         --work W --output W/removals.txt --source "run8 (78 MHz layout after round 1)"
-    ECO_TRIAL=1 ECO_ROUND=2 ECO_DIR=T ECO_START=build/ptc_78/round1.odb \
-        openroad -exit flow/scripts/eco.tcl      (with the candidate round as eco/round2.tcl)
+    ECO_TRIAL=1 ECO_ROUND=2 ECO_FILE=CANDIDATE ECO_DIR=T ECO_START=build/ptc_78/round1.odb \
+        openroad -exit flow/scripts/eco.tcl
     PLAN_EXCLUDE=W/removals.txt PLAN_BUDGET=950 PLAN_DB=build/ptc_78/round1.odb \
         PLAN_SPEF_SLOW=build/ptc_78/round1_end_slow.spef \
         PLAN_SPEF_FAST=build/ptc_78/round1_end_fast.spef openroad -exit eco/power_plan.tcl
     openroad -python -exit eco/power_round.py --db build/ptc_78/round1.odb \
         --removals W/removals.txt --plan PLAN --antenna T/reports/round2_trial_antennas.rpt \
-        --joined TRIAL_LOG --budget 1500 --round 2 --output eco/round2.tcl
+        --joined TRIAL_LOG --budget 1500 --round 2 --output eco/trials/round2.tcl
 
 SIGNOFF is run8's ``ptc_78`` sign-off folder, for its activity. The first trial (501 removals)
 left out 58 removals, the second 19 more and 13 resizes.
+
+Result
+------
+
+Routed with the antenna repair at no ratio margin (51 diodes), trial round 2 took the worst setup
+slack at 12.820 ns from +0.246 to +0.082 ns. Trial round 3 (112 cells from
+``eco/power_revert.tcl``) brought it back to +0.253 ns. Sign-off on that layout, in the working
+checkout at commit 24b8f3a:
+
+============================== ============== ===========================
+Figure                         After round 1  After trial round 3
+============================== ============== ===========================
+Power at ss, 12.820 ns         108.39 mW      106.94 mW
+Setup at ss                    +0.246 ns      +0.253 ns
+Hold at ff                     +0.054 ns      +0.057 ns
+Cells touched (own count)      13, 0.02%      1,521, 2.88%
+Static IR drop                 0.56%          0.56%
+Pins over the slew limit       0              60 (worst 0.993 ns)
+============================== ============== ===========================
+
+The rounds saved 1.45 mW of the 2.0 mW asked, near the 1.4 mW that the estimates gave, and left
+the goal 0.54 mW short with 63 cells of the budget left. The slew misses sit on nets that the
+removals joined or whose drivers were made smaller, where the trials bounded the slew at the
+edited cell's output and on the placement estimate, and not at every load of the routed net.
+Trial round 4 mended 47 of the 60 pins by resizes and crashed in ``insert_buffer`` on the last
+six nets (ECO rounds of the 78 MHz revision, Trial round 4). The layout is therefore not the
+revision, and the goal stays in ``signoff/pending`` with 106.94 mW as the best figure. What
+limits it:
+
+* The budget. Diodes for the antenna rule count, and every edit on a long net raises its ratio.
+* The slew limit on the joined nets. A removal saves most on exactly the long, busy nets where
+  its driver then has the most wire to drive.
+* The frozen parts. Flip-flops, clock gates, the clock tree and the macros' clock-edge power are
+  70% of sign-off's per-instance power, and the macros' stated 48 mW comes on top. None of it can
+  change in an ECO.

@@ -128,7 +128,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
 read_constraints $sdc_flow $core_period_eco
 set_dont_touch [get_nets scan_en]
-source eco/round$round.tcl
+source [setting ECO_FILE eco/round$round.tcl]
 unset_dont_touch [get_nets scan_en]
 
 # legalization

@@ -18,27 +18,37 @@ cells of the middle band. Our own clock trees are drawn alone in
 (link): each trunk leaves its pin, turns towards the centres and splits into branches, taps and
 leaves. The pictures come from `make pictures` (`flow/scripts/picture.py`).
 
-**Release 1.0 is commit 457d66e.** `signoff run --release` gave SIGNOFF PASS for `ptc` (75 MHz,
-31 checks) and for `ptc_78` (78 MHz, 32 checks) on run7's build at that commit, and nothing is
-open in `signoff/pending`. The commits after it add records, docs, run8 and the `make views`
-target, and leave every flow, constraint and sign-off input as it was.
+**Release 1.0 is commit 457d66e, and it is still the current release.** `signoff run --release`
+gave SIGNOFF PASS for `ptc` (75 MHz, 31 checks) and for `ptc_78` (78 MHz, 32 checks) on run7's
+build at that commit.
 
-**Both revisions are signed off.** run7 ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a
-fresh clone with an empty build folder, at commit d30ea87 (the clone started at 3d7098b and took
-the three following commits, which touch only `signoff/pending`, `signoff/ptc_78.toml` and the ECO
-round driver, before the steps that read them). It gave SIGNOFF PASS for `ptc` (75 MHz, 30 checks)
-and for `ptc_78` (78 MHz, the frozen 75 MHz layout after one ECO round), and every own check passed
-and failed its bad input. run8 repeated it at one commit, 198ef46, with nothing pulled during the
-run, followed by `make views`: both verdicts were SIGNOFF PASS again, every own check passed, and
-both layouts came out byte-identical to run7's. The 75 MHz layout is frozen, and `make` rebuilds it
-exactly at 8 threads from any commit since d30ea87 (the later commits change only records, docs
-and the view targets).
+**Release 1.1 is not made.** It asks the 78 MHz revision to draw at most 106.4 mW on the sustained
+workload at ss, by ECO rounds within the 3% budget. The best layout reached 106.94 mW, from
+108.39 mW, but it leaves 60 pins over the 0.75 ns slew limit, and the round that was to mend
+them crashed OpenROAD. That layout is therefore kept out of the revision, as trial rounds in
+`eco/trials/`, and the 78 MHz revision is still release 1.0's layout (round 1 only). The power
+goal stands in `signoff/pending` under the three-attempt rule, with the analysis and the three
+approaches in [runs/power.rst](runs/power.rst) and the rounds in [runs/eco.rst](runs/eco.rst).
+The review findings of release 1.0 are fixed: the size figure (P1) and the macro power (P2) in
+this README and the integration notes, supply pins in the Liberty models with a chip-level
+OpenSTA check (P3), and the SHA-256 of both revisions' final databases and GDS in every run
+record, written by `make hashes` (P4).
+
+**The 75 MHz revision is unchanged and signed off.** run9 ran `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder. Its 75 MHz final database has
+the SHA-256 145d0399edfbd208... of release 1.0, and its verdict was SIGNOFF PASS with 30 checks.
+The clone started at 41391b7 and took the ECO-only commits f2738e0 and 24b8f3a before its ECO
+stage, so its 78 MHz part ran trial rounds 1 to 3 (runs/run9.rst). The 78 MHz revision as it
+stands, release 1.0's layout byte for byte (SHA-256 df09b53ee9253638...), was signed off again
+in the working checkout with the new power goal: SIGNOFF OPEN, with only the pending power goal
+failing.
 
 ## Targets and results
 
 All timing is at ss, 1.60 V, 100 C with 5% OCV (10% on the macros) and hold at ff, -40 C, 1.95 V,
 from sign-off's own extraction unless a row says otherwise. The design has one level, so its flat
-timing is the top's own timing. Every figure is from run7 (commit d30ea87). The margins are
+timing is the top's own timing. Every figure is from run7 (commit d30ea87), whose layouts run8
+and run9 (75 MHz) repeated byte for byte, unless a row names another run. The margins are
 discussed in [doc/timing.rst](doc/timing.rst).
 
 | Target | Specification | 75 MHz revision | 78 MHz revision |
@@ -53,10 +63,10 @@ discussed in [doc/timing.rst](doc/timing.rst).
 | ECO cells touched | at most 3% of the frozen standard cells | - | 13 of 52,832 (0.02%, `checks/eco_cells.py`) |
 | Throughput | 1 cluster per core cycle | 100% (`FIGURE cluster_rate_pct`) | 100% |
 | Latency | at most 12 core cycles | 9 cycles | 9 cycles |
-| Size | planned 38,000 cells | 43,201 cells in the synthesized netlist (sign-off's `synth_cells`); 52,832 placed | 52,844 placed |
+| Size | planned 38,000 cells | 43,201 cells in the synthesized netlist (sign-off's `synth_cells`), of which 41,339 are not buffers or ties (the count that the size check holds against its ceiling); 52,832 standard cells placed | 52,844 placed |
 | Outline | 3:2 die at 46% starting utilization | die 2486.76 x 1657.84 um (1.5000), core 2472.96 x 1648.32 um, 46.01% | the same |
 | Static IR drop | 3% per rail | 0.55% (8.8 mV), fed at the met5 strap ends | 0.56% |
-| Power | none | 106.4 mW, about 68.5 mW of it the macros | 108.4 mW |
+| Power | 78 MHz: at most 106.4 mW (release 1.1) | 106.4 mW: 48.0 mW the macros' stated 6 mW each, 20.5 mW the macro view's internal power, 37.9 mW the standard cells | 108.4 mW (48.0, 21.2 and 39.2 mW); open, the trial rounds reached 106.94 mW (working checkout at 24b8f3a) with 60 pins over the slew limit |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Routing, antennas, DRC, LVS | clean | clean | clean |
@@ -109,15 +119,24 @@ Verilator, Icarus Verilog, KLayout, and Python 3 with pytest. The PDK is sky130A
 | signoff/ | the sign-off configurations of both revisions (ptc.toml, ptc_78.toml, shared settings in ptc_common.toml), the locked limits, the 78 MHz limits and the pending list |
 | tests/ | bench vectors and the bad inputs of our checks (cases/), the review-finding fault patches (faults/) |
 | doc/ | interface, plan, integration notes, timing margins, verification plan, design review |
-| eco/ | the ECO rounds of the 78 MHz revision, one Tcl file a round, and the power analysis scripts that generated rounds 2 and 3 |
+| eco/ | the ECO rounds of the 78 MHz revision, one Tcl file a round, the power analysis scripts, and in eco/trials/ the power rounds that are not part of the revision |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Open
 
+- Release 1.1: the 78 MHz power goal of 106.4 mW is not met (`signoff/pending`). Three
+  approaches were tried within the 3% budget (runs/power.rst). Sizing down and taking buffers
+  out reached 106.94 mW by sign-off, 1.45 mW of the 2.0 mW asked, but both raise the antenna
+  ratio of long nets, whose diodes count against the budget, and together they left 60 pins over
+  the 0.75 ns slew limit. Resizes mended 47 of them. `insert_buffer` on the remaining six nets
+  crashed OpenROAD (signal 11), so round 4 never ran. Moving cells would save at most 0.24 mW
+  for 1,000 cells. The next step is a slew repair of those six nets that the router accepts, or
+  fewer removals on them, and then the goal's last 0.5 mW.
+- `signoff run --release` was not run for this state: an open item fails it.
 - The 78 MHz revision keeps 0.246 ns of setup at ss, limited by the deep compare logic of the
   sorting lanes (doc/timing.rst), and hold at ff keeps 31 ps at 75 MHz and 54 ps at 78 MHz.
-- The SRAMs have a typical view only and no power data, so every figure on a macro path, the
-  power and the IR drop are estimates.
+- The SRAMs have a typical view only, and their view's power is one figure for each clock edge,
+  so every figure on a macro path, the power and the IR drop are estimates.
 - gray_to_binary is written twice, in the cluster input and the hit link. The RTL is frozen at
   commit 0ec8d8e, and the copy is left as it is.
 - The placer puts 16 registers of the hit link near the centre of the block, 1.4 mm from their
