@@ -49,6 +49,14 @@ at the content of the commit that lands this record, with the power goal added t
 model: the chip-level OpenSTA check passed on all six models, failed on the raw model as it
 must, and the supply script refused its three bad models.
 
-The 78 MHz half of run9 (trial rounds 1 to 3, 24b8f3a) was still running when this record was
-written. Its layout is the one signed off in the working checkout above with 60 pins over the
-slew limit, so its verdict is expected to fail on electrical, and it is not the revision.
+The 78 MHz half of run9 ran trial rounds 1 to 3 (24b8f3a) and failed as the working checkout's
+sign-off of the same layout did::
+
+    SIGNOFF FAIL ptc_78 (not signed off): 29 passed; failed: electrical; open: goals;
+        not applicable: rebuilt, levels, record
+
+Its record check also failed, since the trial's figures differ from those recorded for release
+1.0. The figures that ``--record`` wrote into the clone's runs/signoff.csv were not taken over.
+The own checks of the 75 MHz revision (four-state, floorplan, clock tree, scan, each with its
+failing case) passed and failed their bad inputs again. The rest of the run (the 78 MHz own
+checks, ``make hashes`` and ``make views``) was still running when this record was written.

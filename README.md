@@ -23,8 +23,9 @@ gave SIGNOFF PASS for `ptc` (75 MHz, 31 checks) and for `ptc_78` (78 MHz, 32 che
 build at that commit.
 
 **Release 1.1 is not made.** It asks the 78 MHz revision to draw at most 106.4 mW on the sustained
-workload at ss, by ECO rounds within the 3% budget. The best layout reached 106.94 mW, from
-108.39 mW, but it leaves 60 pins over the 0.75 ns slew limit, and the round that was to mend
+workload at ss, by ECO rounds within the 3% budget. The best layout, after trial rounds 2 and 3
+(signed off in the working checkout at 24b8f3a), reached 106.94 mW from 108.39 mW, but it leaves
+60 pins over the 0.75 ns slew limit, and the round that was to mend
 them crashed OpenROAD. That layout is therefore kept out of the revision, as trial rounds in
 `eco/trials/`, and the 78 MHz revision is still release 1.0's layout (round 1 only). The power
 goal stands in `signoff/pending` under the three-attempt rule, with the analysis and the three
@@ -41,7 +42,7 @@ The clone started at 41391b7 and took the ECO-only commits f2738e0 and 24b8f3a b
 stage, so its 78 MHz part ran trial rounds 1 to 3 (runs/run9.rst). The 78 MHz revision as it
 stands, release 1.0's layout byte for byte (SHA-256 df09b53ee9253638...), was signed off again
 in the working checkout with the new power goal: SIGNOFF OPEN, with only the pending power goal
-failing.
+failing. `make handoff` built both revisions' views there, with the supply pins in every model.
 
 ## Targets and results
 
