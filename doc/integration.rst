@@ -79,8 +79,10 @@ Clock        Period in ``func``        ``shift``  Insertion delay and skew at ss
 ============ ========================= ========== ================================================
 
 The figures are the latest sink and the spread of all sinks, macro clock pins included, from
-``checks/clock_tree.py`` with sign-off's parasitics, and they are the same in both revisions,
-since the ECO leaves the trees alone. The mean arrival at the registers, from which the port
+``checks/clock_tree.py`` with sign-off's parasitics of the 75 MHz layout. The ECO leaves the
+trees alone, and release 1.1's 78 MHz layout reads up to 15 ps less through the coupling of the
+rerouted data wires (3.289 and 0.454 ns for ``clk_core``, 2.594 and 0.446 ns for ``clk_link``
+at ss, run11). The mean arrival at the registers, from which the port
 budgets count, is 2.959 ns for ``clk_core`` and 2.176 ns for ``clk_link`` at ss. The chip
 balances the core clock of the neighbouring blocks against that arrival.
 
@@ -110,14 +112,16 @@ even load is I x R / 2 from one end and I x R / 8 from both.
 
 The specification's limit of 3% per rail applies to the static drop inside the block, measured
 from the strap ends at the power of the sustained workload. The drop of the chip grid up to
-those ends adds to it and belongs to the chip's share. Sign-off measured 106.4 mW at 75 MHz and
-108.4 mW at 78 MHz on the sustained workload at ss. Of these, 48.0 mW is the macros' stated 6 mW
-each, which sign-off adds to the macro view's own internal power, 20.5 mW at 75 MHz and 21.2 mW at
-78 MHz. The standard cells draw the rest, 37.9 and 39.2 mW. Both parts of the macros' power are
+those ends adds to it and belongs to the chip's share. Sign-off measured 106.4 mW at 75 MHz
+(run7) and 107.0 mW at 78 MHz (release 1.1, run11) on the sustained workload at ss. Of these,
+48.0 mW is the macros' stated 6 mW each, which sign-off adds to the macro view's own internal
+power, 20.5 mW at 75 MHz and 21.2 mW at 78 MHz. The standard cells draw the rest, 37.9 and
+37.8 mW. Both parts of the macros' power are
 estimates, since the view gives one figure for each clock edge and nothing for the array. The
-static drop is 0.55% (8.8 mV) on VPWR and 0.52% on VGND at 75 MHz, and 0.56% and 0.53% at
-78 MHz. The 78 MHz revision was to be brought to 106.4 mW in release 1.1, which is not done
-(the run record Power of the 78 MHz revision).
+static drop is 0.55% (8.8 mV) on VPWR and 0.52% on VGND at 75 MHz, and 0.56% (8.9 mV) and
+0.53% at 78 MHz. Release 1.1 was to bring the 78 MHz revision to 106.4 mW. Its ECO rounds took
+it from 108.4 mW to 107.0 mW, and the rest of the goal is open (the run record Power of the
+78 MHz revision).
 
 Scan and test
 -------------

@@ -7,18 +7,31 @@ for setup and ff for hold in ``func`` at 12.820 ns, with parasitics extracted fr
 Cells touched are counted by ``checks/eco_cells.py`` against the 52,832 standard cells of the
 frozen layout (fill, decap and taps aside), of which 3% is 1,584.
 
-======== ========== ========== ========== ============= ============= ==========================
-Round    WNS (ns)   TNS (ns)   Hold (ns)  Cells touched Cumulative    Run, commit
-======== ========== ========== ========== ============= ============= ==========================
-frozen   +0.056     0.0        +0.031     \-            \-            run7, d30ea87
-1        +0.246     0.0        +0.054     13            0.02%         run7, d30ea87
-trial 2  +0.082     0.0        +0.054     1,412         2.70%         working checkout, 41391b7
-trial 3  +0.253     0.0        +0.057     114           2.88%         working checkout, 24b8f3a
-======== ========== ========== ========== ============= ============= ==========================
+======== ========== ========== ========== ============= ============ ========== ==========================
+Round    WNS (ns)   TNS (ns)   Hold (ns)  Cells touched Cumulative   Power (mW) Run, commit
+======== ========== ========== ========== ============= ============ ========== ==========================
+frozen   +0.056     0.0        +0.031     \-            \-           \-         run7, d30ea87
+1        +0.246     0.0        +0.054     13            0.02%        108.39     run7, d30ea87
+2        +0.227     0.0        +0.053     1,288         2.46%        107.01     working checkout, 1857e05
+3        +0.250     0.0        +0.053     53            2.54%        107.03     working checkout, 1857e05
+4        +0.250     0.0        +0.052     2             2.54%        107.03     run11, 1857e05
+======== ========== ========== ========== ============= ============ ========== ==========================
 
-The trial rows are not part of the revision (see below). Trial 2's timing is our own extraction
-at the end of the round, trial 3's is sign-off's on the layout after it, which also gave
-106.94 mW, against 108.39 mW after round 1, and 60 pins over the slew limit.
+Rounds 2 and 3 give our own extraction at the end of the round and sign-off's power on the
+round's layout (``signoff run --only power``, in the working checkout at the layouts that ``make eco THREADS=8`` built there); round 4, the revision's layout, gives
+sign-off's figures of run11, the fresh-clone run of release 1.1. The cumulative share counts every cell touched by the rounds up to
+that one against the frozen layout (``checks/eco_cells.py``): 1,341 cells after round 4. Round 4
+gives one cell that round 2 made smaller its frozen size back, so that cell no longer counts; a
+cell touched in any round counts 1,348 (2.55%). Round 1's row is release 1.0's.
+
+The trial rounds below were tried for release 1.1 and are not part of the revision:
+
+======== ========== ========== ========== ============= ============ ========== ==========================
+Trial    WNS (ns)   TNS (ns)   Hold (ns)  Cells touched Cumulative   Power (mW) Run, commit
+======== ========== ========== ========== ============= ============ ========== ==========================
+trial 2  +0.082     0.0        +0.054     1,412         2.70%        \-         working checkout, 41391b7
+trial 3  +0.253     0.0        +0.057     114           2.88%        106.94     working checkout, 24b8f3a
+======== ========== ========== ========== ============= ============ ========== ==========================
 
 The frozen row is the 75 MHz layout timed at 12.820 ns: setup from the worst path report with
 sign-off's parasitics of that layout, hold from sign-off's 75 MHz run, which does not depend on
@@ -71,11 +84,74 @@ Static IR drop           \-             0.56%
 
 Sign-off passed after this round. Release 1.0 ended here.
 
+Round 2
+-------
+
+Release 1.1 asks the 78 MHz revision to draw no more than the 75 MHz one, 106.4 mW at ss on the
+sustained workload. Round 2 is the power round. It is trial round 2 (below), less every edit that
+left a slow net behind it in a routed run, since the trial's layout broke the slew limit on 60
+pins. ``eco/power_slow.tcl`` lists the nets with a pin over 0.65 ns at ss in two routed runs:
+the layout of trial round 2 (101 nets), and a first routing of the round with the trial's 29
+nets over 0.7 ns left out (71 nets). ``eco/power_round.py --slow`` then leaves out the removal
+that joined each such net and the resize of its driver: 48 removals and 44 resizes. The 0.65 ns
+bound keeps 0.1 ns to the limit, because the same joined net can route differently once its
+neighbours change: ``net2537``, with the same two buffers on it, read 0.59 ns in the trial and
+0.97 ns in the first routing, where its route grew from 1,365 to 1,582 um.
+
+The round takes out 376 buffers and sizes down 893 cells::
+
+    ECO: 376 buffers listed, 376 removed
+    ECO 2: 893 cells added or resized, 2628 nets to reroute
+    [INFO ANT-0002] Found 13 net violations.
+    [INFO GRT-0015] Inserted 19 diodes.
+    [INFO ANT-0002] Found 0 net violations.
+    round2_end             setup wns   0.227 ns ... (slow)   hold wns   0.053 ns ... (fast)
+
+Setup fell from +0.246 to +0.227 ns, under the 0.25 ns that the rounds aim at, and two nets were
+left over 0.7 ns, ``net2555`` at 0.717 ns (its driver sized down) and ``net2602`` at 0.729 ns (a
+joined net driven by a ``buf_16``), both under the 0.75 ns limit.
+
+Round 3
+-------
+
+``eco/power_revert.tcl`` on the layout of round 2 with its extraction works on every path below
+0.25 ns at 12.820 ns: a cell on it that round 2 made smaller gets its frozen size back, and a
+buffer or gate with an output slew over 0.2 ns is made one size stronger (52 cells, after which
+no path was below 0.25 ns). Then the driver of each net with a pin over 0.7 ns is made one size
+stronger (``wire2556``). It no longer inserts buffers, since ``insert_buffer`` crashed on this database
+(Trial round 4). A net whose driver is already the largest of its kind is only listed, and no
+round is written while such a net is over 0.75 ns: ``net2602`` stayed at 0.729 ns.
+
+Routed, the round gave +0.250 ns setup and +0.053 ns hold, for 0.02 mW more than round 2. Two
+of its larger cells, moved by the
+legalizer, added load and wire to two nets, ``u_sorter/lane_key_s6[21]`` (0.739 ns, 30 to 40 um)
+and ``_19892_`` (0.701 ns).
+
+Round 4
+-------
+
+``eco/power_revert.tcl`` on the layout of round 3 found no path below 0.25 ns and sized up the
+drivers of those two nets, ``_57854_`` back to its frozen ``o21ai_2`` and ``_55324_`` to
+``a211oi_2``. Routed, it left setup at +0.250 ns and hold at +0.053 ns by our extraction, and
+only ``net2602`` over 0.7 ns, at 0.729 ns.
+
+Sign-off of the layout after round 4 in run11 (fresh clone at 1857e05, the same database as the
+working checkout's, SHA-256 6245a463...) passed every check but the pending power goal, slack,
+electrical, frozen, equivalence, antennas, routing, DRC, LVS and IR among them::
+
+    fail power_mw: 107.03 (at most 106.4) [open: ...]
+    SIGNOFF OPEN ptc_78 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, record
+
+Setup is +0.250 ns at ss and hold +0.052 ns at ff in both modes, the worst slew 0.641 ns at an
+SRAM address pin, and sign-off counts 8 cells added, 376 removed, 934 resized and 31 moved
+(2.55%). The power is 107.03 mW, 1.36 mW under round 1's.
+
 Trial round 2
 -------------
 
 The rounds below are kept in ``eco/trials/`` and are not part of the 78 MHz revision, because
-their layout breaks the slew limit on 60 pins and the round that was to mend them crashed. They
+their layout breaks the slew limit on 60 pins and the round that was to mend them crashed.
+Rounds 2 to 4 above were made from them. They
 run with ``ECO_FILE=eco/trials/roundN.tcl ECO_ROUND=N`` on the layout of the round before.
 
 Release 1.1 asks the 78 MHz revision to draw no more than the 75 MHz one, 106.4 mW at ss on the
@@ -131,4 +207,4 @@ their kind (``nand4_4``, ``mux2i_4`` and three ``buf_16`` repeaters). For those 
 loads to a new ``buf_8``. ``insert_buffer`` refused loads on frozen registers (RSZ-3006). With
 those released for the move it crashed with signal 11, both with the slow loads given as pins
 and, for nets with one gate among their loads, with the whole net, so the round never completed.
-That is where release 1.1 stopped.
+Rounds 2 to 4 of the revision therefore leave those edits out instead.

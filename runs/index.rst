@@ -23,6 +23,8 @@ run8   sign-off  +0.569    0.0        0.031     0        0         52832 488,547
 run8   ECO 1     +0.246    0.0        0.054     0        0         52844 488,642 um2, 50.5%
 run9   sign-off  +0.569    0.0        0.031     0        0         52832 488,547 um2, 50.5%
 trial  ECO 3     +0.253    0.0        0.057     0        0         52473 473,701 um2, 50.1%
+run11  sign-off  +0.569    0.0        0.031     0        0         52832 488,547 um2, 50.5%
+run11  ECO 4     +0.250    0.0        0.052     0        0         52487 474,635 um2, 50.1%
 ====== ========= ========= ========== ========= ======== ========= ===== ====================
 
 run1 was made at commit 0a3e902 (placement 704 s on 4 threads). Its WNS at the 78 MHz period
@@ -47,6 +49,11 @@ one commit, 198ef46, with no change during the run, adds ``make views``, and giv
 byte-identical layouts. run9, a fresh clone for release 1.1, gave the 75 MHz layout of
 release 1.0 byte for byte. The trial row is the 78 MHz layout after the power trial rounds,
 built and signed off in the working checkout at 24b8f3a; it is not the revision.
+run10, a fresh clone at 5874f4a with the round-1 revision, was started as a fallback and stopped
+in the 75 MHz detailed route once rounds 2 to 4 had routed clean in the working checkout. It gave
+no result. run11 is the fresh-clone run of release 1.1 at commit 1857e05, one commit with no change
+during the run: ``make signoff``, ``make views`` and both release checks. Its 75 MHz layout is
+release 1.0's byte for byte, and its 78 MHz layout is the revision after ECO rounds 1 to 4.
 
 Records:
 
@@ -59,5 +66,6 @@ Records:
 - `run7, clean checkout to SIGNOFF PASS for both revisions <run7.rst>`_
 - `run8, one commit, clean checkout, both revisions and the views <run8.rst>`_
 - `run9, fresh clone for release 1.1, and the 78 MHz trial rounds <run9.rst>`_
+- `run11, release 1.1 from a fresh clone at one commit <run11.rst>`_
 - `ECO rounds of the 78 MHz revision <eco.rst>`_
 - `Power of the 78 MHz revision <power.rst>`_

@@ -169,8 +169,8 @@ resizes, 1,361 cells, estimated at about 1.4 mW. The commands were::
 SIGNOFF is run8's ``ptc_78`` sign-off folder, for its activity. The first trial (501 removals)
 left out 58 removals, the second 19 more and 13 resizes.
 
-Result
-------
+Result of the trial rounds
+--------------------------
 
 Routed with the antenna repair at no ratio margin (51 diodes), trial round 2 took the worst setup
 slack at 12.820 ns from +0.246 to +0.082 ns. Trial round 3 (112 cells from
@@ -193,9 +193,8 @@ the goal 0.54 mW short with 63 cells of the budget left. The slew misses sit on 
 removals joined or whose drivers were made smaller, where the trials bounded the slew at the
 edited cell's output and on the placement estimate, and not at every load of the routed net.
 Trial round 4 mended 47 of the 60 pins by resizes and crashed in ``insert_buffer`` on the last
-six nets (ECO rounds of the 78 MHz revision, Trial round 4). The layout is therefore not the
-revision, and the goal stays in ``signoff/pending`` with 106.94 mW as the best figure. What
-limits it:
+six nets (ECO rounds of the 78 MHz revision, Trial round 4). That layout is therefore not the
+revision. What limits it:
 
 * The budget. Diodes for the antenna rule count, and every edit on a long net raises its ratio.
 * The slew limit on the joined nets. A removal saves most on exactly the long, busy nets where
@@ -203,3 +202,43 @@ limits it:
 * The frozen parts. Flip-flops, clock gates, the clock tree and the macros' clock-edge power are
   70% of sign-off's per-instance power, and the macros' stated 48 mW comes on top. None of it can
   change in an ECO.
+
+Rounds 2 to 4 of the revision
+-----------------------------
+
+Every one of the 29 slow nets of trial round 2 was a net that a removal had joined (20) or whose
+driver the round had sized down (9). Round 2 of the revision is therefore trial round 2 less those
+edits, found by routing: ``eco/power_slow.tcl`` lists each net with a pin over 0.65 ns at ss in a
+routed run, and ``eco/power_round.py --slow`` leaves out the removal that joined it and the
+resize of its driver. Two routed runs (the trial, and a first routing without the trial's 29
+nets) gave 113 nets, and round 2 became 376 removals and 893 resizes. Rounds 3 and 4, from
+``eco/power_revert.tcl``, size up 55 cells for setup and slew (ECO rounds of the 78 MHz revision,
+Rounds 2 to 4). The round-2 line above was::
+
+    openroad -python -exit eco/power_round.py --db build/ptc_78/round1.odb \
+        --removals W/removals.txt --plan PLAN --antenna T/reports/round2_trial_antennas.rpt \
+        --joined TRIAL_LOG --slow S1 --routed TRIAL2_LOG --slow S2 --routed FIRST_LOG \
+        --budget 1500 --round 2 --output eco/round2.tcl
+
+with S1 and S2 from ``SLOW_BOUND=0.65 openroad -exit eco/power_slow.tcl`` on the layouts of trial
+round 2 and of the first routing. Sign-off of the layout after round 4 (run11, fresh clone at 1857e05):
+
+============================== ============== ===================== ==================
+Figure                         After round 1  After trial round 3   After round 4
+============================== ============== ===================== ==================
+Power at ss, 12.820 ns         108.39 mW      106.94 mW             107.03 mW
+Buffers and inverters          13.02 mW       \-                    11.81 mW
+Other logic                    5.10 mW        \-                    4.98 mW
+Setup at ss                    +0.246 ns      +0.253 ns             +0.250 ns
+Hold at ff                     +0.054 ns      +0.057 ns             +0.052 ns
+Cells touched (own count)      13, 0.02%      1,521, 2.88%          1,341, 2.54%
+Static IR drop                 0.56%          0.56%                 0.56%
+Pins over the slew limit       0              60 (worst 0.993 ns)   0 (worst 0.641 ns)
+============================== ============== ===================== ==================
+
+The revision saves 1.36 mW of the 2.0 mW asked, 0.09 mW less than the trial that broke the slew
+limit, and leaves the goal 0.63 mW short with 243 cells of the budget left. At the 0.68 to
+1.6 uW a cell that the approaches above gave on average, those cells would be worth 0.17 to
+0.39 mW, and less, since the best edits are taken. No further round was made, and the goal stays in ``signoff/pending`` with 107.03 mW as the best figure. The
+limits are the three above: the budget with its diodes, the slew of the long joined nets, and the
+frozen 70% of the power.

@@ -18,56 +18,54 @@ cells of the middle band. Our own clock trees are drawn alone in
 (link): each trunk leaves its pin, turns towards the centres and splits into branches, taps and
 leaves. The pictures come from `make pictures` (`flow/scripts/picture.py`).
 
-**Release 1.0 is commit 457d66e, and it is still the current release.** `signoff run --release`
-gave SIGNOFF PASS for `ptc` (75 MHz, 31 checks) and for `ptc_78` (78 MHz, 32 checks) on run7's
-build at that commit.
+**Release 1.1 is commit 1857e05.** run11 ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record`,
+`make views` and `signoff run --release` on both configurations in a fresh clone at that commit,
+with an empty build folder ([runs/run11.rst](runs/run11.rst)). `ptc` (75 MHz)
+gave SIGNOFF PASS with 30 checks and its release check SIGNOFF PASS with 31. `ptc_78` (78 MHz)
+gave SIGNOFF OPEN, 30 checks passed and only the pending power goal open; its release check
+gave SIGNOFF FAIL on that goal alone (31 checks passed), since the release bars admit no open
+item. Release 1.1 goes on from this best layout under the three-attempt rule of its issue.
 
-**Release 1.1 is not made.** It asks the 78 MHz revision to draw at most 106.4 mW on the sustained
-workload at ss, by ECO rounds within the 3% budget. The best layout, after trial rounds 2 and 3
-(signed off in the working checkout at 24b8f3a), reached 106.94 mW from 108.39 mW, but it leaves
-60 pins over the 0.75 ns slew limit, and the round that was to mend
-them crashed OpenROAD. That layout is therefore kept out of the revision, as trial rounds in
-`eco/trials/`, and the 78 MHz revision is still release 1.0's layout (round 1 only). The power
-goal stands in `signoff/pending` under the three-attempt rule, with the analysis and the three
-approaches in [runs/power.rst](runs/power.rst) and the rounds in [runs/eco.rst](runs/eco.rst).
-The review findings of release 1.0 are fixed: the size figure (P1) and the macro power (P2) in
-this README and the integration notes, supply pins in the Liberty models with a chip-level
-OpenSTA check (P3), and the SHA-256 of both revisions' final databases and GDS in every run
-record, written by `make hashes` (P4).
+What changed since release 1.0 (commit 457d66e):
 
-**The 75 MHz revision is unchanged and signed off.** run9 ran `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder. Its 75 MHz final database has
-the SHA-256 145d0399edfbd208... of release 1.0, and its verdict was SIGNOFF PASS with 30 checks.
-The clone started at 41391b7 and took the ECO-only commits f2738e0 and 24b8f3a before its ECO
-stage, so its 78 MHz part ran trial rounds 1 to 3 (runs/run9.rst). The 78 MHz revision as it
-stands, release 1.0's layout byte for byte (SHA-256 df09b53ee9253638...), was signed off again
-in the working checkout with the new power goal: SIGNOFF OPEN, with only the pending power goal
-failing. `make handoff` built both revisions' views there, with the supply pins in every model.
+- The 78 MHz revision has three more ECO rounds for power (eco/round2.tcl to round4.tcl): 376
+  buffers taken out and 893 cells sized down, then 55 cells sized up for setup and slew. It
+  draws 107.03 mW at ss on the sustained workload, from 108.39 mW, with +0.250 ns setup, +0.052 ns
+  hold at ff, no pin over the slew limit and 2.54% of the cells touched. The goal of 106.4 mW is
+  not met. It stands in `signoff/pending` under the three-attempt rule, with the analysis and
+  the approaches in [runs/power.rst](runs/power.rst) and the rounds in [runs/eco.rst](runs/eco.rst).
+- The 75 MHz revision is unchanged: its final database has release 1.0's SHA-256
+  (145d0399edfbd208...).
+- The review findings of release 1.0 are fixed: the size figure (P1) and the macro power (P2)
+  in this README and the integration notes, supply pins in the Liberty models with a
+  chip-level OpenSTA check (P3), and the SHA-256 of both revisions' final databases and GDS in
+  every run record, written by `make hashes` (P4).
 
 ## Targets and results
 
 All timing is at ss, 1.60 V, 100 C with 5% OCV (10% on the macros) and hold at ff, -40 C, 1.95 V,
 from sign-off's own extraction unless a row says otherwise. The design has one level, so its flat
-timing is the top's own timing. Every figure is from run7 (commit d30ea87), whose layouts run8
-and run9 (75 MHz) repeated byte for byte, unless a row names another run. The margins are
+timing is the top's own timing. The 75 MHz figures are from run7 (commit d30ea87), whose layout
+run8, run9 and run11 repeated byte for byte. The 78 MHz figures are from run11 (commit 1857e05),
+release 1.1's layout, unless a row names another run. The margins are
 discussed in [doc/timing.rst](doc/timing.rst).
 
 | Target | Specification | 75 MHz revision | 78 MHz revision |
 |---|---|---|---|
-| Core clock | 13.333 ns, 12.820 ns; slack >= 0 | WNS +0.569 ns | WNS +0.246 ns |
-| Hold | >= 0 | +0.031 ns at ff | +0.054 ns at ff |
-| Scan shift | 40 ns | WNS +7.269 ns | +7.269 ns |
-| Insertion delay, skew | 3.5 ns, 0.7 ns at ss | core 3.304 and 0.463 ns, link 2.602 and 0.432 ns (`checks/clock_tree.py`) | the same trees |
-| Clock-pin slew | 150 ps at tt | 127.1 ps | 127.1 ps |
-| Slew, capacitance | 0.75 ns, Liberty | 0 pins over (worst 0.577 ns at an SRAM address pin) | 0 pins over |
-| Port budgets | cluster 45%, trigger 50%, hit link 10.0 ns | +2.974 and +4.365 ns left | +2.661 and +4.052 ns left |
-| ECO cells touched | at most 3% of the frozen standard cells | - | 13 of 52,832 (0.02%, `checks/eco_cells.py`) |
+| Core clock | 13.333 ns, 12.820 ns; slack >= 0 | WNS +0.569 ns | WNS +0.250 ns (release 1.0: +0.246) |
+| Hold | >= 0 | +0.031 ns at ff | +0.052 ns at ff (release 1.0: +0.054) |
+| Scan shift | 40 ns | WNS +7.269 ns | +7.272 ns |
+| Insertion delay, skew | 3.5 ns, 0.7 ns at ss | core 3.304 and 0.463 ns, link 2.602 and 0.432 ns (`checks/clock_tree.py`) | the same trees: core 3.289 and 0.454 ns, link 2.594 and 0.446 ns |
+| Clock-pin slew | 150 ps at tt | 127.1 ps | 127.2 ps |
+| Slew, capacitance | 0.75 ns, Liberty | 0 pins over (worst 0.577 ns at an SRAM address pin) | 0 pins over (worst 0.641 ns at an SRAM address pin) |
+| Port budgets | cluster 45%, trigger 50%, hit link 10.0 ns | +2.974 and +4.365 ns left | +1.592 and +3.755 ns left (release 1.0: +2.661 and +4.052) |
+| ECO cells touched | at most 3% of the frozen standard cells | - | 1,341 of 52,832 (2.54%, `checks/eco_cells.py`; sign-off counts 2.55%) |
 | Throughput | 1 cluster per core cycle | 100% (`FIGURE cluster_rate_pct`) | 100% |
 | Latency | at most 12 core cycles | 9 cycles | 9 cycles |
-| Size | planned 38,000 cells | 43,201 cells in the synthesized netlist (sign-off's `synth_cells`), of which 41,339 are not buffers or ties (the count that the size check holds against its ceiling); 52,832 standard cells placed | 52,844 placed |
+| Size | planned 38,000 cells | 43,201 cells in the synthesized netlist (sign-off's `synth_cells`), of which 41,339 are not buffers or ties (the count that the size check holds against its ceiling); 52,832 standard cells placed | 52,487 placed |
 | Outline | 3:2 die at 46% starting utilization | die 2486.76 x 1657.84 um (1.5000), core 2472.96 x 1648.32 um, 46.01% | the same |
-| Static IR drop | 3% per rail | 0.55% (8.8 mV), fed at the met5 strap ends | 0.56% |
-| Power | 78 MHz: at most 106.4 mW (release 1.1) | 106.4 mW: 48.0 mW the macros' stated 6 mW each, 20.5 mW the macro view's internal power, 37.9 mW the standard cells | 108.4 mW (48.0, 21.2 and 39.2 mW); open, the trial rounds reached 106.94 mW (working checkout at 24b8f3a) with 60 pins over the slew limit |
+| Static IR drop | 3% per rail | 0.55% (8.8 mV), fed at the met5 strap ends | 0.56% (8.9 mV) |
+| Power | 78 MHz: at most 106.4 mW (release 1.1) | 106.4 mW: 48.0 mW the macros' stated 6 mW each, 20.5 mW the macro view's internal power, 37.9 mW the standard cells | 107.03 mW (48.0, 21.2 and 37.8 mW); open, 0.63 mW over the goal (release 1.0: 108.39 mW) |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Routing, antennas, DRC, LVS | clean | clean | clean |
@@ -84,7 +82,7 @@ fails on a mutated floorplan) and `signoff run --early` on the placed database.
 |---|---|
 | `make ci` | everything that CI runs, about 25 minutes on 8 threads |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages into build/ptc/, each rerun only when its inputs' content changes |
-| `make signoff THREADS=8` | every stage to GDS, `signoff run` on the 75 MHz configuration, the ECO rounds, `signoff run` on the 78 MHz configuration, then the own checks on both; about 2 hours 10 minutes on 8 threads |
+| `make signoff THREADS=8` | every stage to GDS, `signoff run` on the 75 MHz configuration, the ECO rounds, `signoff run` on the 78 MHz configuration, then the own checks on both; 1 hour 48 minutes on 8 threads in run11 |
 | `make eco` | the ECO rounds of eco/ on a copy of the frozen layout, into build/ptc_78/ |
 | `make hashes` | SHA-256 of both revisions' final databases and GDS, into build/final.sha256 (also run by `make signoff`) |
 | `make views` (or `make handoff`) | the hand-off views of both revisions into build/handoff/ptc_75/ and ptc_78/: GDS, LEF abstract, Liberty at ss, tt and ff with supply pins, Verilog with and without supplies, SPEF at each corner, SDC of each mode; each model is timed in a chip netlist by OpenSTA, and that check must fail on the model as written |
@@ -125,17 +123,26 @@ Verilator, Icarus Verilog, KLayout, and Python 3 with pytest. The PDK is sky130A
 
 ## Open
 
-- Release 1.1: the 78 MHz power goal of 106.4 mW is not met (`signoff/pending`). Three
-  approaches were tried within the 3% budget (runs/power.rst). Sizing down and taking buffers
-  out reached 106.94 mW by sign-off, 1.45 mW of the 2.0 mW asked, but both raise the antenna
-  ratio of long nets, whose diodes count against the budget, and together they left 60 pins over
-  the 0.75 ns slew limit. Resizes mended 47 of them. `insert_buffer` on the remaining six nets
-  crashed OpenROAD (signal 11), so round 4 never ran. Moving cells would save at most 0.24 mW
-  for 1,000 cells. The next step is a slew repair of those six nets that the router accepts, or
-  fewer removals on them, and then the goal's last 0.5 mW.
-- `signoff run --release` was not run for this state: an open item fails it.
-- The 78 MHz revision keeps 0.246 ns of setup at ss, limited by the deep compare logic of the
-  sorting lanes (doc/timing.rst), and hold at ff keeps 31 ps at 75 MHz and 54 ps at 78 MHz.
+- The 78 MHz power goal of 106.4 mW is not met (`signoff/pending`): release 1.1 draws 107.03 mW,
+  0.63 mW over, with 243 cells of the 3% budget left. Three approaches were tried
+  (runs/power.rst). Sizing down and taking buffers out save power on exactly the long, busy nets
+  where the antenna ratio and the slew then bind, and the diodes count against the budget; the
+  edits that left a slow net were given back (1.36 mW saved, against 1.45 mW for the trial layout
+  that broke the slew limit). Moving cells would save at most 0.24 mW for 1,000 cells. Flip-flops,
+  clock gates, the clock tree and the macros, 70% of the power, are frozen.
+- `signoff run --release` fails on `ptc_78` while the power goal is open, since an open item fails
+  it: in run11 it failed on the goal alone, with 31 checks passing.
+- `insert_buffer` crashed OpenROAD (signal 11) on the routed 78 MHz database, and `repair_timing`
+  stops on joined nets (RSZ-0074), so the rounds mend setup and slew by resizes alone. One net,
+  `net2602`, has its driver at the largest buffer and reads 0.729 ns by our extraction (sign-off's
+  worst pin is 0.641 ns).
+- The power rounds spent slack that other path groups had in plenty (doc/timing.rst): at 78 MHz
+  the cluster inputs keep +1.592 ns of their budget (release 1.0: +2.661), the trigger outputs
+  +3.755 ns (+4.052), the window to road unit group +4.936 ns (+5.728) and the link group
+  +6.612 ns (+7.362). All are inside their budgets; the rounds held only the block's worst setup
+  slack to 0.25 ns.
+- The 78 MHz revision keeps 0.250 ns of setup at ss, limited by the deep compare logic of the
+  sorting lanes (doc/timing.rst), and hold at ff keeps 31 ps at 75 MHz and 52 ps at 78 MHz.
 - The SRAMs have a typical view only, and their view's power is one figure for each clock edge,
   so every figure on a macro path, the power and the IR drop are estimates.
 - gray_to_binary is written twice, in the cluster input and the hit link. The RTL is frozen at
