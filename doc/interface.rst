@@ -153,14 +153,44 @@ Addr  Name         Acc  Reset    Content
                                  core sees them
 5     LINK_GAPS    ro   \-       15:8 first tag as the core holds it, 7:0 tag gaps counted by
                                  the link, modulo 256
-6-15  \-           \-   \-       read as 0, writes are ignored
+6     KEY_MIN      rw   0x0000   revision B only: bits 7:0, candidates with a lower key score
+                                 nothing; bits 15:8 read 0. Revision A reads 0 and ignores
+                                 writes here
+7-15  \-           \-   \-       read as 0, writes are ignored
 ===== ============ ==== ======== ==============================================================
 
 Writes to read-only addresses are ignored. LINK_STATUS and LINK_GAPS show link state through the
 core's synchronizers, so they lag the link by up to three core cycles. The tags and the gap count
 in them are exact only while live reads 1 and has done so for three core cycles; after a tag gap
 or a link reset they may read a mixed value until live rises again. The core reset clears
-CLUSTERS and NOT_READY and restores ROAD_MASK and ENERGY_MIN. It keeps the road bank.
+CLUSTERS and NOT_READY and restores ROAD_MASK and ENERGY_MIN (and KEY_MIN on revision B). It keeps
+the road bank.
+
+Revision B: the minimum key
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B is the second stepping (78 MHz) with one more register, KEY_MIN at address 6. The
+sign-off configuration ``ptc_78b`` has it; ``ptc`` (75 MHz) and ``ptc_78`` (the 78 MHz layout of
+release 1.2) are revision A, where address 6 reads 0 and ignores writes.
+
+- Rule. Every candidate whose key ``{closeness, count}`` is below KEY_MIN[7:0] scores 0, in the
+  same way as a candidate of a masked road or of a cluster below ENERGY_MIN. KEY_MIN = 0 changes
+  nothing.
+- Winner and ambiguity follow from the zeroed keys by the rules above. If the winning key W is at
+  least KEY_MIN, the word is the one that revision A gives: the zeroed candidates lie below W, so
+  neither the winner nor the candidates that tie with it change. If W is below KEY_MIN, every key
+  is 0 and the word is the no-match word: class 0, intercept strip s0 (bin 0), closeness 0,
+  count 0, ambiguous 0. Tag, energy and the not-ready flag are as in revision A.
+- Range. The largest key that a candidate can reach is 0x87: a closeness of 8 needs an odd
+  offset, and then at most seven back strips lie in the window, while a count of 8 needs an even
+  offset and gives a closeness of at most 7. KEY_MIN of 0x88 or more therefore makes every
+  trigger word a no-match word.
+- Width. A write takes data bits 7:0; bits 15:8 are ignored and read 0.
+- Order. KEY_MIN obeys the rule of ROAD_MASK and ENERGY_MIN: a write accepted on edge k takes
+  effect for every cluster accepted on edge k + 1 or later and for none accepted earlier, and a
+  register read accepted after the write returns the new value.
+- Resets. The core reset restores 0. The link reset leaves KEY_MIN as it is.
+- Readback words, ``trg_readback`` and the latency of 9 are unchanged.
 
 Order of requests on one resource
 ---------------------------------
@@ -170,7 +200,8 @@ requests meet.
 
 - Road write and lookup. A road write accepted on edge k takes effect for every cluster or road
   read accepted on edge k + 1 or later, and for none accepted earlier.
-- Register write and cluster. Exactly the same rule holds for ROAD_MASK and ENERGY_MIN.
+- Register write and cluster. Exactly the same rule holds for ROAD_MASK and ENERGY_MIN, and for
+  KEY_MIN on revision B.
 - Two writes to one road or register. The later one wins.
 - Counter read and cluster. A register read accepted on edge k counts the clusters accepted up
   to edge k - 1.

@@ -1,4 +1,4 @@
-include = ["signoff/ptc.limits.toml", "signoff/ptc_common.toml"]
+include = ["signoff/ptc.limits.toml", "signoff/ptc_common.toml", "signoff/ptc_rev_a.toml"]
 
 [files]
 synth = "build/ptc/1_synth.v"

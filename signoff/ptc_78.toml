@@ -1,4 +1,4 @@
-include = ["signoff/ptc_78.limits.toml", "signoff/ptc_common.toml"]
+include = ["signoff/ptc_78.limits.toml", "signoff/ptc_common.toml", "signoff/ptc_rev_a.toml"]
 
 # The 78 MHz revision is the frozen 75 MHz layout after the ECO rounds of eco/.
 [files]

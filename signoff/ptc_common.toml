@@ -1,5 +1,4 @@
-# Settings shared by both revisions of the block
-design = "design.json"
+# Settings shared by every configuration of the block
 
 # port budgets of our own, beyond the specification's
 [[timing.port]]
@@ -26,27 +25,6 @@ output_ns = [0.0, 16.0]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-
-# review findings R3 to R7: each patch brings back the first plan's behaviour
-[[fault]]
-patch = "tests/faults/r3_first_tag_ignored.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/r4_live_kept_at_gap.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/r5_registers_at_acceptance.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/r6_valid_behind_gate.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/r7_road_address_reset.patch"
-fails = "bench"
 
 # scan stitched at placement
 [[inserted]]
