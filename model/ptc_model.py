@@ -20,9 +20,19 @@ CLUSTERS = 2
 NOT_READY = 3
 LINK_STATUS = 4
 LINK_GAPS = 5
+KEY_MIN = 6          # revision B only
 
 ROAD_MASK_RESET = 0xFFFF
 ENERGY_MIN_RESET = 0x0000
+KEY_MIN_RESET = 0x0000
+
+# The largest key {closeness, count} that a candidate can reach: closeness 8 needs an odd
+# offset, which leaves at most seven back strips in the window, and count 8 needs an even one.
+KEY_REACHABLE_MAX = 0x87
+
+# Revisions: A has no KEY_MIN (address 6 reads 0 and ignores writes), B has it.
+REVISION_A = "A"
+REVISION_B = "B"
 
 # Packet operations
 ROAD_WRITE = 0
@@ -175,24 +185,38 @@ class Trigger:
                             self.energy_high, self.ambiguous, self.not_ready)
 
 
+def key_of(closeness, count):
+    return closeness << 4 | count
+
+
 def candidate_keys(front, back, position, roads, road_mask=ROAD_MASK_RESET, energy=0,
-                   energy_min=ENERGY_MIN_RESET, ready=True, road_count=ROADS_MAX):
-    """Scored candidates as (road, bin, closeness, count), road by road and bin by bin."""
+                   energy_min=ENERGY_MIN_RESET, ready=True, road_count=ROADS_MAX,
+                   key_min=KEY_MIN_RESET):
+    """Scored candidates as (road, bin, closeness, count), road by road and bin by bin.
+
+    key_min is KEY_MIN (revision B): every candidate whose key is below its bits 7:0 scores 0,
+    like a candidate of a masked road. 0, the reset value, changes nothing.
+    """
     s0 = window_start(position)
     scoring = ready and energy >= energy_min
+    threshold = key_min & 0xFF
     scored = []
     for road in range(road_count):
         enabled = scoring and (road_mask >> road) & 1 == 1
         for bin_index in range(BINS):
             closeness, count = candidate(front, back, s0, bin_index, roads[road]) if enabled else (0, 0)
+            if key_of(closeness, count) < threshold:
+                closeness, count = 0, 0
             scored.append((road, bin_index, closeness, count))
     return scored
 
 
 def classify(tag, position, energy, front, back, roads, road_mask=ROAD_MASK_RESET,
-             energy_min=ENERGY_MIN_RESET, ready=True, road_count=ROADS_MAX):
-    """Trigger word of one cluster. roads holds the 16 road bytes at the cluster's position."""
-    scored = candidate_keys(front, back, position, roads, road_mask, energy, energy_min, ready, road_count)
+             energy_min=ENERGY_MIN_RESET, ready=True, road_count=ROADS_MAX, key_min=KEY_MIN_RESET):
+    """Trigger word of one cluster. roads holds the 16 road bytes at the cluster's position.
+    key_min is applied to every candidate before the winner and ambiguity are chosen."""
+    scored = candidate_keys(front, back, position, roads, road_mask, energy, energy_min, ready, road_count,
+                            key_min)
     keys = [closeness << 4 | count for _, _, closeness, count in scored]
 
     # The list runs road by road and bin by bin, so the first best key is the winner.
@@ -211,6 +235,20 @@ def classify(tag, position, energy, front, back, roads, road_mask=ROAD_MASK_RESE
         ambiguous=ambiguous,
         not_ready=not ready,
     )
+
+
+def no_match(trigger, position):
+    """The no-match word of a cluster: road 0, bin 0 (intercept s0), closeness 0, count 0, not
+    ambiguous; tag, energy and the not-ready flag as they are."""
+    return Trigger(tag=trigger.tag, road=0, strip=window_start(position), closeness=0, count=0,
+                   energy_high=trigger.energy_high, ambiguous=False, not_ready=trigger.not_ready)
+
+
+def winner_test(trigger, position, key_min):
+    """KEY_MIN applied to revision A's word only: the word stays when its key W is at least
+    KEY_MIN[7:0] and becomes the no-match word when W is below it. The specification states that
+    this equals the per-candidate rule of classify; the tests check it."""
+    return trigger if trigger.key >= (key_min & 0xFF) else no_match(trigger, position)
 
 
 # Readiness
@@ -361,9 +399,12 @@ class Slot:
 class PtcCore:
     """Core side at the ports: one accepted word per core cycle in, the output slot L cycles later out."""
 
-    def __init__(self, roads=ROADS_MAX, strip_buffer=None):
+    def __init__(self, roads=ROADS_MAX, strip_buffer=None, revision=REVISION_A):
         if not ROADS_MIN <= roads <= ROADS_MAX:
             raise ValueError(f"ROADS must lie in {ROADS_MIN} to {ROADS_MAX}, not {roads}")
+        if revision not in (REVISION_A, REVISION_B):
+            raise ValueError(f"revision must be {REVISION_A} or {REVISION_B}, not {revision}")
+        self.revision = revision
         self.roads = roads
         self.mask_bits = (1 << roads) - 1
         self.strip_buffer = strip_buffer if strip_buffer is not None else StripBuffer()
@@ -376,6 +417,7 @@ class PtcCore:
         """Core reset: words in flight are dropped, registers and outputs cleared, road bank kept."""
         self.road_mask = ROAD_MASK_RESET & self.mask_bits
         self.energy_min = ENERGY_MIN_RESET
+        self.key_min = KEY_MIN_RESET
         self.clusters = 0
         self.not_ready = 0
         self.in_flight = deque([None] * LATENCY)
@@ -392,6 +434,8 @@ class PtcCore:
             LINK_STATUS: link.status_word,
             LINK_GAPS: link.gaps_word,
         }
+        if self.revision == REVISION_B:
+            values[KEY_MIN] = self.key_min
         return values.get(address, 0)
 
     def write_register(self, address, data):
@@ -399,13 +443,15 @@ class PtcCore:
             self.road_mask = data & self.mask_bits
         elif address == ENERGY_MIN:
             self.energy_min = data & 0xFFFF
+        elif address == KEY_MIN and self.revision == REVISION_B:
+            self.key_min = data & 0xFF
 
     def cluster(self, word, link):
         tag, position, energy = unpack_cluster(word)
         ready = link_ready(tag, link)
         front, back = self.strip_buffer.read(tag)
         trigger = classify(tag, position, energy, front, back, self.road_bank[position],
-                           self.road_mask, self.energy_min, ready, self.roads)
+                           self.road_mask, self.energy_min, ready, self.roads, self.key_min)
         self.clusters = (self.clusters + 1) % 0x10000
         if not ready:
             self.not_ready = (self.not_ready + 1) % 0x10000

@@ -526,3 +526,201 @@ def test_vectors_for_twelve_roads():
     for index in range(64):
         vector = words[16 * index:16 * index + 16]
         assert ptc.unpack_trigger(vector[10])["road"] < 12
+
+
+# Revision B: KEY_MIN
+
+def random_case(rng):
+    """A cluster with random strips, roads and registers, biased so that keys are spread out."""
+    position = rng.getrandbits(8)
+    front = rng.choice((rng.getrandbits(64), rng.getrandbits(64) & rng.getrandbits(64), (1 << 64) - 1))
+    back = rng.choice((rng.getrandbits(64), rng.getrandbits(64) & rng.getrandbits(64),
+                       rng.getrandbits(64) & rng.getrandbits(64) & rng.getrandbits(64),
+                       strips(*(rng.randrange(64) for _ in range(rng.randint(1, 4))))))
+    roads = [rng.choice((rng.getrandbits(8), ptc.road_byte(1, 7), ptc.road_byte(0, 7), ptc.road_byte(1, 0)))
+             for _ in range(16)]
+    return {
+        "tag": rng.getrandbits(8), "position": position, "energy": rng.getrandbits(16),
+        "front": front, "back": back, "roads": roads,
+        "road_mask": rng.choice((0xFFFF, rng.getrandbits(16), 1 << rng.randrange(16))),
+        "energy_min": rng.choice((0, 0, rng.getrandbits(16))),
+        "ready": rng.random() < 0.9,
+        "road_count": rng.choice((12, 16)),
+    }
+
+
+def key_min_choices(rng, key):
+    return sorted({0, 1, max(key - 1, 0), key, min(key + 1, 0xFF), rng.getrandbits(8),
+                   ptc.KEY_REACHABLE_MAX, ptc.KEY_REACHABLE_MAX + 1, 0xFF})
+
+
+def test_key_min_register_constants():
+    assert ptc.KEY_MIN == 6 and ptc.KEY_MIN_RESET == 0 and ptc.KEY_REACHABLE_MAX == 0x87
+
+
+def test_key_min_zero_changes_nothing():
+    rng = random.Random(61)
+    for _ in range(300):
+        case = random_case(rng)
+        assert ptc.classify(**case, key_min=0) == ptc.classify(**case)
+        keyword = {k: case[k] for k in ("road_mask", "energy", "energy_min", "ready", "road_count")}
+        args = (case["front"], case["back"], case["position"], case["roads"])
+        assert ptc.candidate_keys(*args, **keyword, key_min=0) == ptc.candidate_keys(*args, **keyword)
+
+
+def test_key_min_per_candidate_equals_winner_test():
+    rng = random.Random(67)
+    passed = cut = ambiguous_kept = 0
+    for _ in range(600):
+        case = random_case(rng)
+        plain = ptc.classify(**case)
+        for key_min in key_min_choices(rng, plain.key):
+            got = ptc.classify(**case, key_min=key_min)
+            assert got == ptc.winner_test(plain, case["position"], key_min)
+            if plain.key >= key_min:
+                assert got == plain
+                passed += 1
+                ambiguous_kept += got.ambiguous
+            else:
+                cut += 1
+                assert (got.road, got.strip, got.closeness, got.count, got.ambiguous) == \
+                    (0, ptc.window_start(case["position"]), 0, 0, False)
+                assert (got.tag, got.energy_high, got.not_ready) == (plain.tag, plain.energy_high, plain.not_ready)
+    # the cases reach both outcomes, and ties that survive the threshold
+    assert passed > 500 and cut > 500 and ambiguous_kept > 50
+
+
+def test_key_min_scores_each_candidate():
+    rng = random.Random(71)
+    for _ in range(100):
+        case = random_case(rng)
+        key_min = rng.getrandbits(8)
+        keyword = {k: case[k] for k in ("road_mask", "energy", "energy_min", "ready", "road_count")}
+        args = (case["front"], case["back"], case["position"], case["roads"])
+        plain = ptc.candidate_keys(*args, **keyword)
+        zeroed = ptc.candidate_keys(*args, **keyword, key_min=key_min)
+        for (road, bin_index, closeness, count), after in zip(plain, zeroed):
+            key = closeness << 4 | count
+            assert after == ((road, bin_index, closeness, count) if key >= key_min else (road, bin_index, 0, 0))
+
+
+def test_key_min_threshold_worked_example():
+    # the worked example has key 61h
+    roads = roads_with({3: (1, 2)})
+    front, back = strips(14), strips(13)
+    plain = ptc.classify(0x2A, 100, 0x5000, front, back, roads)
+    assert plain.key == 0x61
+    assert ptc.classify(0x2A, 100, 0x5000, front, back, roads, key_min=0x61) == plain
+    cut = ptc.classify(0x2A, 100, 0x5000, front, back, roads, key_min=0x62)
+    assert cut.word == 0x2A000000 | 9 << 14 | 0x5 << 2
+    # bits above 7:0 are not part of KEY_MIN
+    assert ptc.classify(0x2A, 100, 0x5000, front, back, roads, key_min=0x100) == plain
+
+
+def test_key_min_ties_at_threshold():
+    roads = roads_with({7: (1, 2)})
+    tie = ptc.classify(0, 112, 0, strips(15, 40), strips(15, 40), roads)
+    assert (tie.key, tie.ambiguous) == (0x81, True)
+    assert ptc.classify(0, 112, 0, strips(15, 40), strips(15, 40), roads, key_min=0x81) == tie
+    cut = ptc.classify(0, 112, 0, strips(15, 40), strips(15, 40), roads, key_min=0x82)
+    assert (cut.road, cut.strip, cut.key, cut.ambiguous) == (0, 12, 0, False)
+
+    # a tie below the winner never makes the word ambiguous, whatever KEY_MIN cuts
+    roads = roads_with({1: (1, 2), 7: (1, 6)})
+    for key_min in (0, 0x61, 0x63, 0x64):
+        word = ptc.classify(0, 90, 0, strips(20), strips(17, 19, 23), roads, key_min=key_min)
+        assert (word.road, word.key, word.ambiguous) == ((7, 0x63, False) if key_min <= 0x63 else (0, 0, False))
+
+
+def test_largest_reachable_key():
+    every = (1 << 64) - 1
+    # An all-hit back plane gives every candidate its largest closeness and count at once, so
+    # the largest key over every road byte and bin with all strips hit is the largest of all.
+    best = 0
+    for s0 in (0, 16, 32):
+        for bin_index in range(ptc.BINS):
+            for byte in range(256):
+                closeness, count = ptc.candidate(every, every, s0, bin_index, byte)
+                best = max(best, closeness << 4 | count)
+    assert best == ptc.KEY_REACHABLE_MAX
+    roads = roads_with({0: (1, 7)})
+    word = ptc.classify(1, 128, 0x3000, strips(30), every, roads)
+    assert word.key == 0x87
+    assert ptc.classify(1, 128, 0x3000, strips(30), every, roads, key_min=0x87) == word
+    assert ptc.classify(1, 128, 0x3000, strips(30), every, roads, key_min=0x88).key == 0
+
+    rng = random.Random(73)
+    for _ in range(200):
+        case = random_case(rng)
+        plain = ptc.classify(**case)
+        assert plain.key <= ptc.KEY_REACHABLE_MAX
+        for key_min in (0x88, rng.randint(0x88, 0xFF)):
+            assert ptc.classify(**case, key_min=key_min) == ptc.no_match(plain, case["position"])
+
+
+def test_key_min_not_ready_and_masked():
+    roads = roads_with({0: (1, 0)})
+    trigger = ptc.classify(9, 144, 0x1000, strips(33), strips(33), roads, ready=False, key_min=0xFF)
+    assert trigger == ptc.classify(9, 144, 0x1000, strips(33), strips(33), roads, ready=False)
+    assert trigger.not_ready and trigger.word == 0x09000000 | 20 << 14 | 1 << 2 | 1
+    # a masked road's higher key does not count against KEY_MIN
+    roads = roads_with({0: (1, 0), 1: (1, 7)})
+    word = ptc.classify(0, 144, 0, strips(33), strips(30, 33), roads, road_mask=0xFFFD, key_min=0x81)
+    assert (word.road, word.key) == (0, 0x81)
+    assert ptc.classify(0, 144, 0, strips(33), strips(30, 33), roads, road_mask=0xFFFD, key_min=0x82).key == 0
+
+
+def test_key_min_register_revision_b():
+    link = LIVE_FULL
+    core = PtcCore(revision=ptc.REVISION_B)
+    assert read(core, ptc.KEY_MIN) == 0
+    core.write_register(ptc.KEY_MIN, 0xA5C3)
+    assert read(core, ptc.KEY_MIN) == 0x00C3
+    core.write_register(ptc.KEY_MIN, 0xFF00)
+    assert read(core, ptc.KEY_MIN) == 0
+    core.write_register(ptc.KEY_MIN, 0x0077)
+    core.reset()
+    assert read(core, ptc.KEY_MIN) == 0
+
+    # revision A reads 0 and ignores the write
+    old = PtcCore()
+    old.write_register(ptc.KEY_MIN, 0x0077)
+    assert read(old, ptc.KEY_MIN) == 0 and old.key_min == 0
+    with pytest.raises(ValueError):
+        PtcCore(revision="C")
+
+    # other read-only addresses stay 0 on revision B
+    for address in range(7, 16):
+        core.write_register(address, 0xBEEF)
+    assert [read(core, a, link) for a in range(6, 16)] == [0] * 10
+
+
+def test_key_min_order():
+    core = PtcCore(revision=ptc.REVISION_B)
+    core.road_bank[104][0] = ptc.road_byte(1, 0)
+    core.strip_buffer.write(1, strips(20), strips(20))
+    cluster = (False, ptc.pack_cluster(1, 104, 0x0100))
+    slots = core.run([
+        cluster,
+        (True, ptc.pack_packet(ptc.REGISTER_WRITE, ptc.KEY_MIN, 0, 0x0082)),
+        cluster,
+        (True, ptc.pack_packet(ptc.REGISTER_READ, ptc.KEY_MIN)),
+        (True, ptc.pack_packet(ptc.REGISTER_WRITE, ptc.KEY_MIN, 0, 0x0081)),
+        cluster,
+        (True, ptc.pack_packet(ptc.REGISTER_WRITE, ptc.KEY_MIN, 0, 0x0188)),
+        (True, ptc.pack_packet(ptc.REGISTER_WRITE, ptc.KEY_MIN, 0, 0xFF00)),
+        cluster,
+    ], link=LIVE_FULL)
+    keys = [ptc.unpack_trigger(s.data)["closeness"] << 4 | ptc.unpack_trigger(s.data)["count"]
+            for s in slots if s.valid]
+    assert keys == [0x81, 0, 0x81, 0x81]
+    assert [s.data & 0xFFFF for s in slots if s.readback] == [0x0082]
+
+    # revision A runs the same words as if KEY_MIN were 0
+    old = PtcCore()
+    old.road_bank[104][0] = ptc.road_byte(1, 0)
+    old.strip_buffer.write(1, strips(20), strips(20))
+    old_slots = old.run([cluster, (True, ptc.pack_packet(ptc.REGISTER_WRITE, ptc.KEY_MIN, 0, 0x0082)), cluster],
+                        link=LIVE_FULL)
+    old_words = [ptc.unpack_trigger(s.data) for s in old_slots if s.valid]
+    assert [(w["closeness"], w["count"]) for w in old_words] == [(8, 1)] * 2
