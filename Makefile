@@ -43,6 +43,8 @@ endef
 .PHONY: macro-views views synth floorplan place cts grt route finish ci-flow bench clean ci model-check \
 	floorplan-check early fourstate-check scan-check clock-check signoff pictures eco eco-check paths \
 	floorplan-check-78 clock-check-78 scan-check-78 paths-78 antenna-margin \
+	rtl-b-diff synth-b eco-b eco-check-78b floorplan-check-78b clock-check-78b scan-check-78b paths-78b \
+	fourstate-check-b bench-b hashes \
 	$(addprefix eco-round-,$(ECO_ROUNDS))
 
 # run-time views of the SRAM
@@ -108,6 +110,32 @@ eco: eco-round-$(ECO_LAST)
 	for suffix in odb def v gds; do \
 	    cmp -s $(ECO_DIR)/round$(ECO_LAST).$$suffix $(ECO_DIR)/6_final.$$suffix || \
 	        cp $(ECO_DIR)/round$(ECO_LAST).$$suffix $(ECO_DIR)/6_final.$$suffix; \
+	done
+
+# revision B of the 78 MHz stepping
+# KEY_MIN is added to the 78 MHz layout by a functional ECO, a stage of its own that runs the
+# round driver on that layout with eco/key_min/key_min.tcl. Revision B's synthesized netlist is
+# what sign-off compares the layout with.
+REVB_DIR ?= build/ptc_78b
+RTL_B = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_b.json"))["files"]))')
+REVB_ECO = eco/key_min/key_min.tcl eco/key_min/patch.tcl
+
+# revision B's change to the frozen RTL, as a diff
+rtl-b-diff:
+	@for file in rtl_b/*.sv; do diff -u rtl/$$(basename $$file) $$file || true; done
+
+synth-b: macro-views
+	$(call stage,1_synth,design_b.json $(COMMON) $(RTL_B) flow/scripts/synth.tcl,DESIGN_JSON=design_b.json \
+	    BUILD_DIR=$(REVB_DIR) $(YOSYS) -c flow/scripts/synth.tcl,$(REVB_DIR))
+
+eco-b: eco synth-b
+	$(call stage,key_min,$(COMMON) $(CONSTRAINTS) $(ECO_DIR)/6_final.odb $(CHAINS) $(REVB_ECO) \
+	    flow/scripts/eco.tcl flow/ptc/final.tcl flow/scripts/gds.py,ECO_STAGE=key_min ECO_FILE=eco/key_min/key_min.tcl \
+	    ECO_DIR=$(REVB_DIR) ECO_START=$(ECO_DIR)/6_final.odb ECO_ANTENNA_ON_MARGIN=1 \
+	    ECO_DIODE_PREFIX=ANTENNA_KEY_MIN_ SCAN_CHAINS=$(CHAINS) $(OPENROAD) flow/scripts/eco.tcl,$(REVB_DIR))
+	for suffix in odb def v gds; do \
+	    cmp -s $(REVB_DIR)/key_min.$$suffix $(REVB_DIR)/6_final.$$suffix || \
+	        cp $(REVB_DIR)/key_min.$$suffix $(REVB_DIR)/6_final.$$suffix; \
 	done
 
 # own checks
@@ -188,6 +216,75 @@ paths-78:
 	python3 checks/worst_paths.py $(ECO_DIR)/6_final.odb --spef $(SIGNOFF_OUT_78)/parasitics/ss_100C_1v60.spef \
 	    --periods 12.820 --report $(CHECK_DIR_78)/worst_paths.rpt
 
+# own checks on revision B's layout
+# Each check also runs on a bad input made from revision B's layout, and must fail on it.
+SIGNOFF_OUT_78B ?= build/signoff/ptc_78b
+CHECK_DIR_78B ?= build/checks_78b
+CHAINS_78B = $(REVB_DIR)/reports/scan_chains.rpt
+SPEF_78B = --spef slow=$(SIGNOFF_OUT_78B)/parasitics/ss_100C_1v60.spef \
+	--spef fast=$(SIGNOFF_OUT_78B)/parasitics/ff_n40C_1v95.spef \
+	--spef typical=$(SIGNOFF_OUT_78B)/parasitics/tt_025C_1v80.spef
+REVB_FLOPS = 'u_config\/key_min*' 'u_cluster_in\/key_min_s*'
+
+floorplan-check-78b:
+	@mkdir -p $(CHECK_DIR_78B)
+	openroad -python -exit checks/floorplan_check.py $(REVB_DIR)/6_final.odb --netlist $(REVB_DIR)/1_synth.v
+	FLOORPLAN_MUTANT_DB=$(REVB_DIR)/6_final.odb FLOORPLAN_MUTANT_OUT=$(CHECK_DIR_78B)/floorplan_mutant.odb \
+	    openroad -no_init -exit tests/cases/floorplan_mutant.tcl
+	@if openroad -python -exit checks/floorplan_check.py $(CHECK_DIR_78B)/floorplan_mutant.odb \
+	    --netlist $(REVB_DIR)/1_synth.v; then \
+	    echo "floorplan check passed a mutated revision B layout"; exit 1; \
+	else echo "floorplan check fails the mutated revision B layout, as it must"; fi
+
+clock-check-78b:
+	@mkdir -p $(CHECK_DIR_78B)
+	CORE_PERIOD=12.820 python3 checks/clock_tree.py $(REVB_DIR)/6_final.odb $(SPEF_78B) \
+	    --report $(CHECK_DIR_78B)/clock_tree.rpt
+	BUILD_DIR=$(CHECK_DIR_78B) CLOCK_TREE_DB=$(REVB_DIR)/6_final.odb openroad -no_init -exit -threads $(THREADS) \
+	    tests/cases/clock_delayed_sink.tcl
+	@if CORE_PERIOD=12.820 python3 checks/clock_tree.py $(CHECK_DIR_78B)/clock_delayed_sink.odb --corners slow \
+	    --report $(CHECK_DIR_78B)/clock_delayed_sink.rpt; then \
+	    echo "clock tree check passed a delayed sink on revision B"; exit 1; \
+	else echo "clock tree check fails the delayed sink on revision B, as it must"; fi
+
+scan-check-78b:
+	@mkdir -p $(CHECK_DIR_78B)
+	python3 checks/scan/run.py $(REVB_DIR)/6_final.v $(CHAINS_78B) --build $(CHECK_DIR_78B)/scan
+	python3 tests/cases/scan_mutant.py swap $(CHAINS_78B) $(CHECK_DIR_78B)/scan_swapped.rpt
+	python3 checks/scan/run.py $(REVB_DIR)/6_final.v $(CHECK_DIR_78B)/scan_swapped.rpt \
+	    --build $(CHECK_DIR_78B)/scan_swap --expect-fail
+	python3 tests/cases/scan_mutant.py skip $(REVB_DIR)/6_final.v $(CHAINS_78B) $(CHECK_DIR_78B)/scan_skipped.v
+	python3 checks/scan/run.py $(CHECK_DIR_78B)/scan_skipped.v $(CHAINS_78B) --build $(CHECK_DIR_78B)/scan_skip --expect-fail
+
+paths-78b:
+	@mkdir -p $(CHECK_DIR_78B)
+	python3 checks/worst_paths.py $(REVB_DIR)/6_final.odb --spef $(SIGNOFF_OUT_78B)/parasitics/ss_100C_1v60.spef \
+	    --periods 12.820 --report $(CHECK_DIR_78B)/worst_paths.rpt
+	@if python3 checks/worst_paths.py $(REVB_DIR)/6_final.odb --spef $(SIGNOFF_OUT_78B)/parasitics/ss_100C_1v60.spef \
+	    --periods 12.820 --pattern 'window=^u_windw/' --report $(CHECK_DIR_78B)/worst_paths_mistyped.rpt; then \
+	    echo "worst path report passed a group that matches nothing"; exit 1; \
+	else echo "worst path report fails a group that matches nothing, as it must"; fi
+
+# cells touched by the functional ECO against the 78 MHz layout, diodes included, within its
+# budget of 300; then the share of every round and the patch against the 75 MHz layout
+REVB_BUDGET = 300
+
+eco-check-78b:
+	@mkdir -p $(CHECK_DIR_78B)
+	python3 checks/eco_cells.py $(ECO_DIR)/6_final.odb $(REVB_DIR)/6_final.odb --max-cells $(REVB_BUDGET) \
+	    --new-flops $(REVB_FLOPS) --report $(CHECK_DIR_78B)/eco_cells.rpt
+	python3 checks/eco_cells.py $(BUILD_DIR)/6_final.odb $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round).odb) \
+	    $(REVB_DIR)/6_final.odb --limit 100 --new-flops $(REVB_FLOPS) --report $(CHECK_DIR_78B)/eco_cells_75.rpt
+	openroad -python -exit tests/cases/eco_mutant.py over $(REVB_DIR)/6_final.odb $(CHECK_DIR_78B)/eco_over.odb
+	@if python3 checks/eco_cells.py $(ECO_DIR)/6_final.odb $(CHECK_DIR_78B)/eco_over.odb --max-cells $(REVB_BUDGET) \
+	    --new-flops $(REVB_FLOPS) --report $(CHECK_DIR_78B)/eco_over.rpt; then \
+	    echo "ECO cells check passed the over mutant of revision B"; exit 1; \
+	else echo "ECO cells check fails the over mutant of revision B, as it must"; fi
+	@if python3 checks/eco_cells.py $(ECO_DIR)/6_final.odb $(REVB_DIR)/6_final.odb --max-cells $(REVB_BUDGET) \
+	    --report $(CHECK_DIR_78B)/eco_flops.rpt; then \
+	    echo "ECO cells check passed revision B's new flops without their names"; exit 1; \
+	else echo "ECO cells check fails revision B's new flops without their names, as it must"; fi
+
 # cells touched by the ECO rounds, and the frozen cells, pins and outline
 eco-check:
 	@mkdir -p $(CHECK_DIR_78)
@@ -201,7 +298,7 @@ eco-check:
 	    else echo "ECO cells check fails the $$fault mutant, as it must"; fi; \
 	done
 
-# antenna margin of both revisions' final layouts
+# antenna margin of the three final layouts
 # Every net keeps a 30% ratio margin, as OpenROAD's repair counts it: no ratio above 70% of its
 # limit. The check fails on round 4's layout (release 1.1), which has nets above that share.
 ANTENNA_MARGIN ?= 30
@@ -216,6 +313,11 @@ antenna-margin:
 	    $(OPENROAD) flow/scripts/antenna_report.tcl > $(CHECK_DIR_78)/antennas_verbose.log
 	python3 flow/scripts/antenna_margin.py $(CHECK_DIR_78)/antennas_verbose.rpt --margin $(ANTENNA_MARGIN) --check \
 	    | tee $(CHECK_DIR_78)/antenna_margin.rpt
+	@mkdir -p $(CHECK_DIR_78B)
+	ANTENNA_DB=$(REVB_DIR)/6_final.odb ANTENNA_REPORT=$(CHECK_DIR_78B)/antennas_verbose.rpt \
+	    $(OPENROAD) flow/scripts/antenna_report.tcl > $(CHECK_DIR_78B)/antennas_verbose.log
+	python3 flow/scripts/antenna_margin.py $(CHECK_DIR_78B)/antennas_verbose.rpt --margin $(ANTENNA_MARGIN) --check \
+	    | tee $(CHECK_DIR_78B)/antenna_margin.rpt
 	ANTENNA_DB=$(ECO_DIR)/round4.odb ANTENNA_REPORT=$(CHECK_DIR_78)/antennas_round4.rpt \
 	    $(OPENROAD) flow/scripts/antenna_report.tcl > $(CHECK_DIR_78)/antennas_round4.log
 	@if python3 flow/scripts/antenna_margin.py $(CHECK_DIR_78)/antennas_round4.rpt --margin $(ANTENNA_MARGIN) \
@@ -235,13 +337,14 @@ pictures:
 # continuous integration
 ci:
 	signoff run signoff/ptc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run signoff/ptc_78b.toml --only design,bench,coverage,mutants --out build/signoff-ci-b
 	$(MAKE) model-check fourstate-check
 	$(MAKE) ci-flow floorplan-check early
 
 # sign-off
-# Every stage from the synthesis on, the 75 MHz sign-off run, the ECO rounds, the 78 MHz run, then
-# the own checks on both revisions. A failing verdict does not stop what follows, and the target
-# fails at the end.
+# Every stage from the synthesis on, the 75 MHz sign-off run, the ECO rounds, the 78 MHz run,
+# revision B's functional ECO and run, then the own checks on the three layouts. A failing
+# verdict does not stop what follows, and the target fails at the end.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT_78 ?= build/signoff/ptc_78
 CHECK_DIR_78 ?= build/checks_78
@@ -252,15 +355,20 @@ signoff: finish
 	$(MAKE) eco
 	status=0; signoff run signoff/ptc_78.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_78) || status=$$?; \
 	    echo $$status > $(SIGNOFF_OUT_78).status
+	$(MAKE) eco-b
+	status=0; signoff run signoff/ptc_78b.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_78B) || status=$$?; \
+	    echo $$status > $(SIGNOFF_OUT_78B).status
 	$(MAKE) fourstate-check floorplan-check clock-check scan-check paths
 	$(MAKE) eco-check floorplan-check-78 clock-check-78 scan-check-78 paths-78
+	$(MAKE) eco-check-78b floorplan-check-78b clock-check-78b scan-check-78b paths-78b
 	$(MAKE) hashes antenna-margin
-	@exit $$(( $$(cat $(SIGNOFF_OUT).status) || $$(cat $(SIGNOFF_OUT_78).status) ))
+	@exit $$(( $$(cat $(SIGNOFF_OUT).status) || $$(cat $(SIGNOFF_OUT_78).status) || \
+	    $$(cat $(SIGNOFF_OUT_78B).status) ))
 
-# SHA-256 of both revisions' final databases and layouts, for the run record
+# SHA-256 of the three final databases and layouts, for the run record
 hashes:
 	sha256sum $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds \
-	    | tee build/final.sha256
+	    $(REVB_DIR)/6_final.odb $(REVB_DIR)/6_final.gds | tee build/final.sha256
 
 bench:
 	signoff run signoff/ptc.toml --only design,bench --out build/signoff-bench
@@ -269,7 +377,7 @@ clean:
 	rm -rf $(BUILD_DIR) $(VIEW_DIR)
 include flow/views.mk
 
-# hand-off views of both revisions, with every stage and ECO round that they need
+# hand-off views of the three layouts, with every stage and ECO that they need
 views:
-	$(MAKE) eco
+	$(MAKE) eco-b
 	$(MAKE) handoff

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Standard cells touched by the 78 MHz ECO rounds, and the frozen part of the 75 MHz layout."""
+"""Standard cells touched by ECO rounds, and the frozen part of the layout that they start from."""
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -143,7 +144,7 @@ def point(record, dbu):
     return "(%.3f, %.3f)" % (record[1] / dbu, record[2] / dbu)
 
 
-def frozen_changes(frozen, before, after):
+def frozen_changes(frozen, before, after, new_flops=()):
     """Frozen items that differ between two neighbouring databases."""
     dbu = frozen["dbu"]
     found = []
@@ -170,6 +171,8 @@ def frozen_changes(frozen, before, after):
 
     for name, record in after["cells"].items():
         if record[4] and name not in before["cells"] and name not in frozen["cells"]:
+            if record[4] == "flop" and any(fnmatch.fnmatchcase(name, pattern) for pattern in new_flops):
+                continue
             found.append("new %s %s (%s)" % (record[4], name, record[0]))
 
     for name in sorted(before["pins"].keys() | after["pins"].keys()):
@@ -246,10 +249,15 @@ def run(args, out):
             counts[record[4]] = counts.get(record[4], 0) + 1
     kinds = ", ".join("{:,} {}".format(counts.get(kind, 0), plural) for kind, plural in KINDS)
     out("frozen: %s, %d block pins, die and core area" % (kinds, len(frozen["pins"])))
+    if args.new_flops:
+        allowed = sorted(name for name, record in rounds[-1]["cells"].items()
+                         if record[4] == "flop" and name not in frozen["cells"]
+                         and any(fnmatch.fnmatchcase(name, pattern) for pattern in args.new_flops))
+        out("new flops allowed by %s: %d" % (" ".join(args.new_flops), len(allowed)))
     changed = 0
     previous = frozen
     for number, layout in enumerate(rounds, 1):
-        for item in frozen_changes(frozen, previous, layout):
+        for item in frozen_changes(frozen, previous, layout, args.new_flops):
             out("round %d: %s" % (number, item))
             changed += 1
         previous = layout
@@ -258,11 +266,15 @@ def run(args, out):
     out("read %d databases in %.0f s" % (len(layouts), time.time() - started))
 
     touched = len(total["touched"])
-    over = touched * 100.0 > args.limit * denominator
+    if args.max_cells is None:
+        over = touched * 100.0 > args.limit * denominator
+        limit = "limit %s%%" % args.limit
+    else:
+        over = touched > args.max_cells
+        limit = "limit %s cells" % "{:,}".format(args.max_cells)
     verdict = "FAIL" if over or changed else "PASS"
-    summary = "eco cells check: %s, %s of %s standard cells touched (%.2f%%), limit %s%%" % (
-        verdict, "{:,}".format(touched), "{:,}".format(denominator), share(touched, denominator),
-        args.limit)
+    summary = "eco cells check: %s, %s of %s standard cells touched (%.2f%%), %s" % (
+        verdict, "{:,}".format(touched), "{:,}".format(denominator), share(touched, denominator), limit)
     if changed:
         summary += ", %d frozen item%s changed" % (changed, "" if changed == 1 else "s")
     out(summary)
@@ -279,9 +291,12 @@ def main():
         sys.exit(0)
 
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("frozen", help="frozen 75 MHz routed database")
+    parser.add_argument("frozen", help="frozen routed database that the rounds start from")
     parser.add_argument("rounds", nargs="+", help="ECO round databases, in order")
     parser.add_argument("--limit", type=float, default=LIMIT, help="percent of the standard cells")
+    parser.add_argument("--max-cells", type=int, help="cells touched at most, in place of --limit")
+    parser.add_argument("--new-flops", nargs="+", default=[], metavar="PATTERN",
+                        help="names of flops that a functional ECO may add (* matches any text)")
     parser.add_argument("--report", help="copy of the printed report")
     args = parser.parse_args()
 

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work began, by working concrete cases through it and
 recomputing its budgets, and it was reviewed a second time after it had been corrected. The
 findings below are R1 to R8 and C1 from the first review, S1 to S4 from the second, D1 to D5
-from our own review of the specification, and L1 to L7 from a review of what run5 had landed.
+from our own review of the specification, L1 to L7 from a review of what run5 had landed, and
+B1 to B6 from a review of the plan for revision B (KEY_MIN) before it was built.
 Each was shown with the failing case given, and the fix is now part of the Interface, the Plan
 or the flow unless the row says that it is open.
 
@@ -238,3 +239,58 @@ netlists of both revisions. Layout checks and runs are named by the run record t
      - Setup and hold are repaired again at 12.820 ns after that repair. Every run record gives
        the 12.820 ns slack from sign-off's extraction.
      - global route report (-0.058 ns in run6), the run records
+   * - B1
+     - The bench could not serve revision B. ``config`` writes random data to every address and
+       expects address 6 to read 0, so revision B would return its low byte (0x9C, say), keep it
+       as KEY_MIN, and every later cluster would then miss the bench's winner. ``core_reset`` and
+       ``both_resets`` write random data to addresses 2 to 15 as well. A define in ``rtl/`` would
+       also have changed the frozen RTL.
+     - high
+     - ``rtl/`` is not edited. Revision B's four changed modules are in ``rtl_b/``, named by
+       ``design_b.json``, whose bench define ``PTC_REV_B`` turns on KEY_MIN in the bench's
+       reference and its tests. Revision A runs every existing check unchanged, and the bench's
+       diff only adds lines (Plan, Revision B).
+     - bench, gatesim, coverage and mutants of ``ptc_78b``, the bench of ``ptc`` unchanged, the
+       frozen layouts by SHA-256
+   * - B2
+     - New scan flops would break the chain balance. The seven core chains hold 607 or 608 flops
+       and the floorplan check allows a spread of 2, so 32 flops in the nearest chains give 631 and
+       616 against 607. The scan shift check read the 75 MHz chain report, which lists none of
+       them.
+     - medium
+     - Four or five new flops go into each core chain, as one group where the chain passes
+       nearest, which takes the chains to 612 and 613. The ECO writes a chain report of its own,
+       which the floorplan and scan checks of ``ptc_78b`` read.
+     - floorplan check and scan shift on the ``ptc_78b`` layout
+   * - B3
+     - The leaf beside ``ptc_config`` had no slew headroom. ``u_config/not_ready[5]/CLK`` is the
+       block's worst clock-pin slew, 127.7 ps at tt against 150 ps, and eight more sinks on that
+       leaf would add about 29% of its pin load.
+     - medium
+     - KEY_MIN joins two other ungated leaves, chosen by their measured slew (about 65 ps at tt
+       with 12 and 13 sinks), four flops each. The carry flops join the cluster input's gated
+       leaves of edges 1 to 3. No clock cell changes, and the clock-pin slew is measured again.
+     - clock check (insertion, skew) and sign-off's clock-pin slew on the ``ptc_78b`` layout
+   * - B4
+     - Copying the fan-in cones of ``register_s2[7:0]``, ``trg_data[23:6]``, ``trg_data[1]`` and
+       ``side_s4[13:6]`` would remove about 82 cells and add about 162, 244 of the 300-cell budget
+       before hold buffers, repeaters and diodes.
+     - medium
+     - The patch adds gates in front of the existing logic (``eco/key_min/patch.v``) and removes
+       none. Removed cells and diodes count against the budget, which is a goal of ``ptc_78b``.
+     - the functional ECO's cell count in sign-off and in ``make eco-check-78b``
+   * - B5
+     - The plan named 0x88 as the largest key, which no cluster can reach. A closeness of 8 needs
+       an odd offset, with at most seven back strips in the window, and a count of 8 needs an
+       even offset, with a closeness of at most 7.
+     - low
+     - The Interface gives 0x87 as the largest key, and KEY_MIN of 0x88 or more gives the
+       no-match word for every cluster.
+     - bench run key_min (KEY_MIN of 0x87 and 0x88 against a word of key 0x87), the model's test
+       of the largest key over every road byte and bin
+   * - B6
+     - The plan listed the macros as a frozen item, which sign-off's frozen table does not know.
+     - note
+     - The frozen table of ``ptc_78b`` keeps placement, which covers every start cell, the macros
+       among them, with ports, clock tree, pins, pin order and outline.
+     - sign-off's frozen check of ``ptc_78b``

@@ -558,6 +558,67 @@ The 75 MHz flow already repairs setup at 12.820 ns, in placement, after the tree
 global route, so the frozen layout comes close to the second stepping's period before any
 round. What the rounds did, and the figures before and after, are in the run records.
 
+Revision B
+----------
+
+Revision B is the second stepping with KEY_MIN (see the Interface, Revision B). It is added to
+the 78 MHz layout of release 1.2 by a functional ECO, and signed off as a third configuration,
+``ptc_78b``. The 75 MHz layout and release 1.2's 78 MHz layout stay as released, byte for byte.
+``rtl/`` stays the frozen RTL, and ``rtl_b/`` holds revision B's copies of the four modules
+that change, which ``design_b.json`` lists in place of theirs.
+
+============================ ======================================================================
+Module                       Change
+============================ ======================================================================
+``ptc_config``               KEY_MIN (8 flops, core reset to 0) beside ENERGY_MIN, written at
+                             address 6 and read back in bits 7:0 of the register read
+``ptc_cluster_in``           KEY_MIN sampled on edge 1 with ROAD_MASK (``key_min_s1``) and carried
+                             on edges 2 and 3 behind the existing stage gates
+``ptc_trigger_out``          ``key_min_s3`` rides in bits 13:6 of a cluster's sideband, which hold
+                             nothing until the key lands there on edge 9; a winner below it is
+                             forced to the no-match word ahead of the intercept adder
+``ptc``                      the two new connections
+============================ ======================================================================
+
+No stage is added and the latency stays 9. The sideband of a readback keeps its own word, so
+readback is unchanged. Testing the winner alone gives the same word as zeroing every candidate
+below KEY_MIN. If the winning key W is at least KEY_MIN, every candidate that is zeroed lies
+below W, so neither the winner nor the candidates that tie with it change. If W is below
+KEY_MIN, every candidate is, every key becomes 0 and the word is the no-match word. The
+testbench's reference applies the rule per candidate, so the bench checks this rather than
+taking it for granted.
+
+The patch
+~~~~~~~~~
+
+No tool computes a functional patch, and copying the fan-in cones of the changed registers from
+revision B's netlist would replace about 80 cells of the layout and add about 160. We write the
+change instead as gates in front of the existing logic, in ``eco/key_min/patch.v``: a mux that
+loads KEY_MIN, an AND-OR onto each of the eight register read bits for address 6, an AND-OR onto
+each sideband bit 13:6 of edge 4 for a cluster, and the compare with the force gates between the
+sorter's edge 8 registers and the trigger word logic. Yosys maps it with the flow's library and
+``eco/key_min/make_patch.py`` writes the gates into ``eco/key_min/patch.tcl``. The force gates take
+only the functional loads of the sorter's outputs, and the scan inputs that those outputs also
+feed keep them. Sign-off's equivalence check then compares the layout's netlist with revision B's
+synthesized netlist register by register.
+
+``eco/key_min/key_min.tcl`` adds the 32 flops and the gates, each first placed at the centre of
+what it joins and then legalized into free sites with every other cell locked. KEY_MIN joins two
+ungated ``clk_core`` leaves beside the configuration registers (``clk_core_direct_8`` and
+``_13``, with about 65 ps of clock-pin slew at tt), since the leaf of ENERGY_MIN and NOT_READY
+already has the block's worst clock-pin slew. The carry flops join the cluster input's gated
+leaves of edges 1, 2 and 3. No clock buffer or gate is added, moved or resized. Every new flop is
+a scan flop placed after the nearest flop of a core chain, four or five in each, which takes the
+seven core chains from 607 and 608 flops to 612 and 613. The ECO writes a new chain report, which
+the floorplan and scan checks read.
+
+The stage ``key_min`` of the Makefile runs the round driver with this file on release 1.2's
+78 MHz layout, so it reroutes the changed nets, repairs antennas at the 30% margin and fills as
+a round does, in its own build folder. The budget is 300 cells added, removed, resized or moved
+against that layout, antenna diodes and any timing repair included. ``checks/eco_cells.py``
+holds it with the diodes counted, and sign-off holds it as a goal of ``ptc_78b`` from its own
+counts, which leave the diodes out.
+
 Scan
 ----
 
@@ -622,4 +683,6 @@ Bench figures            ``FIGURE cluster_rate_pct`` (accepted clusters per core
 ======================== ==========================================================================
 
 The 78 MHz revision has a second sign-off configuration on the ECO's database, with the same
-limits at the new period and a frozen table against the 75 MHz layout.
+limits at the new period and a frozen table against the 75 MHz layout. Revision B's
+configuration ``ptc_78b`` has the 78 MHz limits, the functional budget and a frozen table against
+the 78 MHz layout.

@@ -1,15 +1,20 @@
 # Hand-off views of the final block for the chip team, one folder for each revision
 
 # The rules take the Makefile's settings, so this file is included after them.
-$(foreach name,BUILD_DIR VIEW_DIR MACRO CONSTRAINTS OPENROAD,\
+$(foreach name,BUILD_DIR ECO_DIR REVB_DIR VIEW_DIR MACRO CONSTRAINTS OPENROAD,\
 	$(if $(value $(name)),,$(error flow/views.mk: $(name) is not set, include this file after it)))
 handoff_goal := $(.DEFAULT_GOAL)
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_DB_75 ?= $(BUILD_DIR)/6_final.odb
 HANDOFF_DB_78 ?= $(ECO_DIR)/6_final.odb
+HANDOFF_DB_78B ?= $(REVB_DIR)/6_final.odb
 HANDOFF_PERIOD_75 = 13.333
 HANDOFF_PERIOD_78 = 12.820
+HANDOFF_PERIOD_78B = 12.820
+HANDOFF_TITLE_75 = 75 MHz revision
+HANDOFF_TITLE_78 = 78 MHz revision
+HANDOFF_TITLE_78B = revision B of the 78 MHz stepping
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SUPPLY_ss_100C_1v60 = 1.60
 HANDOFF_SUPPLY_tt_025C_1v80 = 1.80
@@ -24,9 +29,9 @@ HANDOFF_MODEL_CHECK = checks/model_check.tcl checks/chip_top.v
 HANDOFF_RAW = $(HANDOFF_DIR)/raw
 HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
 
-.PHONY: handoff handoff-75 handoff-78
+.PHONY: handoff handoff-75 handoff-78 handoff-78B
 
-handoff: handoff-75 handoff-78 handoff-faults
+handoff: handoff-75 handoff-78 handoff-78B handoff-faults
 
 # one OpenROAD session
 # $(call handoff_session,VIEW,REVISION,VARIABLES)
@@ -80,7 +85,7 @@ endef
 # file list with sizes and checksums
 # $(call handoff_manifest,REVISION)
 define handoff_manifest
-	@{ echo "ptc hand-off views, $(1) MHz revision, core clock $(HANDOFF_PERIOD_$(1)) ns"; \
+	@{ echo "ptc hand-off views, $(HANDOFF_TITLE_$(1)), core clock $(HANDOFF_PERIOD_$(1)) ns"; \
 	echo "database $(HANDOFF_DB_$(1)) sha256 $$(sha256sum < $(HANDOFF_DB_$(1)) | cut -d' ' -f1)"; \
 	echo "layout $(HANDOFF_DB_$(1):.odb=.gds), copied as ptc.gds"; \
 	echo; \
@@ -146,6 +151,7 @@ endef
 
 $(eval $(call handoff_revision,75,$(HANDOFF_DIR)/ptc_75,$(HANDOFF_DB_75)))
 $(eval $(call handoff_revision,78,$(HANDOFF_DIR)/ptc_78,$(HANDOFF_DB_78)))
+$(eval $(call handoff_revision,78B,$(HANDOFF_DIR)/ptc_78b,$(HANDOFF_DB_78B)))
 
 # bad inputs
 # The raw typical model of the 75 MHz revision still has its supplies as signal pins, so the

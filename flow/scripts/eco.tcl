@@ -9,7 +9,7 @@ source flow/ptc/final.tcl
 set round [setting ECO_ROUND 1]
 set eco_dir [setting ECO_DIR build/ptc_78]
 set start [setting ECO_START $build_dir/6_final.odb]
-set stage round$round
+set stage [setting ECO_STAGE round$round]
 set report_dir $eco_dir/reports
 
 load_corners
@@ -56,7 +56,7 @@ foreach net [$block getNets] {
         $net setDoNotTouch 1
     }
 }
-puts "ECO $round: $frozen cells frozen"
+puts "ECO $stage: $frozen cells frozen"
 
 # Masters, places and nets before the edits
 foreach inst [$block getInsts] {
@@ -148,8 +148,10 @@ proc assign_routing_rule {rule names} {
 # limit needs, beside its worst gate, rather than the repair's diodes on every gate of the node.
 # A round may cap the diodes that it adds (antenna_diode_limit); nodes past the cap stay above.
 set antenna_guard_round 5
+set antenna_on_margin [setting ECO_ANTENNA_ON_MARGIN [expr {$round >= $antenna_guard_round}]]
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_diodes_added 0
+set diode_prefix [setting ECO_DIODE_PREFIX ANTENNA_ECO${round}_]
 
 # Nets above the margin, from check_antennas -verbose as flow/scripts/antenna_margin.py reads it:
 # one list {net pin layer share kind diodes} for each node, worst first.
@@ -205,10 +207,10 @@ proc add_margin_diode {net_name pin_name {count 1}} {
     set diodes {}
     set index 1
     for {set made 0} {$made < $count} {incr made} {
-        while {[$block findInst ANTENNA_ECO$::round\_$index] ne "NULL"} {
+        while {[$block findInst $::diode_prefix$index] ne "NULL"} {
             incr index
         }
-        set diode [odb::dbInst_create $block $master ANTENNA_ECO$::round\_$index]
+        set diode [odb::dbInst_create $block $master $::diode_prefix$index]
         $diode setOrient $orient
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
@@ -283,7 +285,7 @@ foreach inst [$block getInsts] {
 foreach name $::eco_reroute {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        error "ECO $round: net $name to reroute is not in the layout"
+        error "ECO $stage: net $name to reroute is not in the layout"
     }
     set rerouted($name) $net
 }
@@ -292,7 +294,7 @@ foreach {name net} [array get rerouted] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "ECO $round: [llength $changed] cells added or resized, [array size rerouted] nets to reroute"
+puts "ECO $stage: [llength $changed] cells added or resized, [array size rerouted] nets to reroute"
 global_route -end_incremental -congestion_report_file [report_file ${stage}_congestion.rpt]
 
 # routing and antennas
@@ -309,7 +311,7 @@ if {[setting ECO_TRIAL 0]} {
 if {![info exists antenna_margin]} {
     set antenna_margin 30
 }
-if {$round < $antenna_guard_round} {
+if {!$antenna_on_margin} {
     for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
         repair_antennas -ratio_margin $antenna_margin
         detailed_route -output_drc [report_file ${stage}_drc.rpt] -droute_end_iter 64 -verbose 1
@@ -319,7 +321,7 @@ if {$round < $antenna_guard_round} {
     # the new diodes, and reroutes their nets.
     for {set pass 1} {$pass <= 4} {incr pass} {
         set nodes [nodes_above_margin $antenna_margin ${stage}_pass$pass]
-        puts "ECO $round: antenna pass $pass, [llength $nodes] nodes above the margin"
+        puts "ECO $stage: antenna pass $pass, [llength $nodes] nodes above the margin"
         if {![llength $nodes]} break
         global_route -start_incremental
         set diodes {}
@@ -343,14 +345,14 @@ if {$round < $antenna_guard_round} {
         detailed_route -output_drc [report_file ${stage}_drc.rpt] -droute_end_iter 64 -verbose 1
     }
     set nodes [nodes_above_margin $antenna_margin ${stage}_final]
-    puts "ECO $round: $antenna_diodes_added diodes added, [llength $nodes] nodes left above the margin"
+    puts "ECO $stage: $antenna_diodes_added diodes added, [llength $nodes] nodes left above the margin"
     foreach node $nodes {
-        puts "ECO $round: left above the margin: [join $node { }]"
+        puts "ECO $stage: left above the margin: [join $node { }]"
     }
 }
 check_antennas -report_file [report_file ${stage}_antennas.rpt]
 if {![design_is_routed]} {
-    error "ECO $round: some nets are not routed"
+    error "ECO $stage: some nets are not routed"
 }
 
 # fill and the round's result

@@ -1,7 +1,7 @@
 # Placed block with four floorplan faults, for checks/floorplan_check.py to reject
 
 source flow/ptc/setup.tcl
-read_db $::build_dir/3_place.odb
+read_db [setting FLOORPLAN_MUTANT_DB $::build_dir/3_place.odb]
 set block [ord::get_db_block]
 
 # A road bank macro turned back to R0, so its read data face north
@@ -32,8 +32,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock [[[$inst findITerm CLK] getNet] getName]
-  if {![info exists flop($clock)]} {
-    set flop($clock) $inst
+  foreach root {clk_link clk_core} {
+    if {[string match $root* $clock] && ![info exists flop($root)]} {
+      set flop($root) $inst
+    }
   }
 }
 set link_scd [$flop(clk_link) findITerm SCD]
@@ -48,4 +50,4 @@ puts "Mutant: [$flop(clk_link) getName] and [$flop(clk_core) getName] trade scan
 $block setDieArea [odb::new_Rect 0 0 [expr {round(2493.20 * $dbu)}] [expr {round(1670.08 * $dbu)}]]
 puts "Mutant: die set to 2493.20 x 1670.08 um"
 
-write_db $::build_dir/floorplan_mutant.odb
+write_db [setting FLOORPLAN_MUTANT_OUT $::build_dir/floorplan_mutant.odb]
