@@ -475,3 +475,80 @@ every round. ``make eco THREADS=8`` in the working checkout at 2505cba ran round
 with it and gave the revision's database byte for byte: round 1's ``round1.odb`` has run11's
 SHA-256 (df09b53e...), and ``6_final.odb`` after round 4 has release 1.1's (6245a463...).
 
+
+Revision B: the functional ECO
+------------------------------
+
+Revision B adds KEY_MIN to release 1.2's 78 MHz layout (Plan, Revision B). It is not a round of
+the 78 MHz revision: ``make eco-b`` runs the stage ``key_min`` of the round driver with
+``eco/key_min/key_min.tcl`` on that revision's final database, into ``build/ptc_78b``, and the
+78 MHz revision keeps rounds 1 to 5 and its database. The figures below are from the working
+checkout at e9f3424, where the stage ran on 8 threads on release 1.2's database (d8e6d388...)
+and gave the database 8ec1ea24..., and from ``signoff run signoff/ptc_78b.toml --record`` on it.
+
+============================== ============= ============= ==========================================
+Figure                         ``ptc_78``    ``ptc_78b``   Note
+============================== ============= ============= ==========================================
+Setup WNS at ss, 12.820 ns     +0.238 ns     +0.240 ns     road unit to sorter in both
+Setup TNS                      0.0           0.0
+Hold at ff, func and shift     +0.056 ns     +0.056 ns     no hold buffer was needed
+Scan shift setup at ss         +7.272 ns     +7.133 ns
+Edge 8 to 9 (merge_trigger)    +8.396 ns     +5.508 ns     the compare and the force gates
+Cluster inputs budget left     +1.592 ns     +1.595 ns
+Trigger outputs budget left    +3.707 ns     +3.716 ns
+Power, sustained workload      107.04 mW     107.19 mW     goal 106.4 mW, pending
+Clock-pin slew at tt           127.7 ps      130.1 ps      limit 150 ps
+``clk_core`` insertion, skew   3.289, 0.454  3.275, 0.440  ns at ss, ``checks/clock_tree.py``
+``clk_link`` insertion, skew   2.592, 0.443  2.591, 0.442  ns at ss
+Core chains                    607 to 608    612 to 613    link chain 499 in both
+============================== ============= ============= ==========================================
+
+============================== ====== ==================================================================
+Cells                          Count  What
+============================== ====== ==================================================================
+Flops added                    32     KEY_MIN (8, ``sdfrtp_2``) and its carry on edges 1 to 3 (24,
+                                      ``sdfxtp_2``)
+Gates added                    73     the patch's 68 gates and 5 ``buf_8`` on its nets of 8 to 18 loads
+Taps added                     12     ``buf_2`` on the cluster word's data and address nets, each
+                                      beside the net's nearest load
+Scan buffers added             22     a ``buf_4`` and a ``buf_8`` at the ends of each of 11 scan hops
+                                      over 150 um
+Antenna diodes added           21     two passes of the margin loop
+Removed, resized, moved        0
+Total                          160    0.30% of the 52,700 cells of ``ptc_78``; sign-off counts 139,
+                                      without the diodes; budget 300
+============================== ====== ==================================================================
+
+Against the 75 MHz layout, rounds 1 to 5 and the patch together touch 1,714 of its 52,832 cells
+(3.24%) by ``checks/eco_cells.py``, diodes included, and 1,721 counting every cell touched in
+any of them. The 3% of the timing rounds covers rounds 1 to 5 alone (2.94%), and the patch has its
+own budget. Sign-off's count of the same, without diodes, was not run against the 75 MHz layout.
+
+How it got there
+~~~~~~~~~~~~~~~~
+
+The patch was first checked without routing: the gates and flops placed and legalized, the
+database read by sign-off's equivalence check against revision B's synthesized netlist (PASS,
+all registers, with ``scan_en`` at 0). Five routed attempts followed in the working checkout;
+each moved a cause rather than a setting.
+
+- Single flops in the nearest gap of each chain gave scan hops of up to 1.4 mm (chains 1, 2, 3
+  and 7 run far from the configuration registers), one net needing 40 diodes. Each chain now
+  takes its flops as one group in its best gap, and a hop over 150 um gets a driver buffer and a
+  ``buf_8`` at the far end, whose larger gate holds the antenna ratio.
+- Gates placed at the centre of everything they joined put the write muxes half way between the
+  cluster word and the registers, with long nets into the flops. Each gate now starts at the
+  cells that it drives.
+- ABC sizes each gate for one load. The write select, the two address decodes, the readback
+  inverter and the force signal drive 8 to 18 gates and reached 3.4 ns of slew at ss, and the
+  ``_4`` sizes still reached 1.06 ns. Those nets now have a ``buf_8``.
+- The patch's loads on the cluster word's nets took their slew from about 0.64 ns over 0.75 ns
+  at ss. They are now tapped through a ``buf_2`` beside the nearest existing load, through the
+  repeaters of the net, and the carry flops drive their 170 um to edge 3 at size 2.
+
+The last attempt routed with 12 nodes above the antenna margin after the first route, among them
+one untouched net that the router moved (``u_sorter/u_merge/road_l2[5]``, 10 diodes), and none
+after the second pass. Sign-off on it passed every check but the power goal. Our own checks on
+the layout passed and failed their bad inputs: floorplan and chain balance (612 to 613), scan
+shift through all eight chains with the new chain report, clock tree, worst paths, the cell
+count with its budget of 300, and the antenna margin.
