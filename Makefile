@@ -333,6 +333,8 @@ pictures:
 	    -r flow/scripts/picture.py
 	klayout -zz -rd def=$(BUILD_DIR)/6_final.def -rd out=runs/ptc_clock_link.png -rd 'nets=clk_link.*' \
 	    -r flow/scripts/picture.py
+	klayout -zz -rd def=$(REVB_DIR)/6_final.def -rd out=runs/ptc_78b_key_min.png -rd 'nets=.*key_min.*' \
+	    -r flow/scripts/picture.py
 
 # continuous integration
 ci:

@@ -7,13 +7,16 @@ first stepping runs the core at 75 MHz and the second at 78 MHz. The second is m
 ECO rounds on the frozen 75 MHz layout. Both revisions therefore share the outline, pins,
 macros, power grid, clock tree and flip-flops, and differ only in standard cells that were
 resized, added or removed (at most 3% of them). The ports, formats, registers and reset
-behaviour are given in the Interface, and the floorplan and clocking in the Plan.
+behaviour are given in the Interface, and the floorplan and clocking in the Plan. Revision B of
+the second stepping adds one register by a functional ECO on the 78 MHz layout (see Revision B
+below).
 
 Views
 -----
 
-``make views`` builds the views of both revisions from the final databases, into
-``build/handoff/ptc_75/`` and ``build/handoff/ptc_78/``. They are not kept in the repository.
+``make views`` builds the views of the three layouts from the final databases, into
+``build/handoff/ptc_75/``, ``build/handoff/ptc_78/`` and ``build/handoff/ptc_78b/``. They are not
+kept in the repository.
 
 =============================== ==================================================================
 File                            Content
@@ -164,6 +167,29 @@ form a chain of their own, from ``scan_in[0]`` to ``scan_out[0]`` (499 flops). T
 chains hold 607 or 608 flops each. The macros are not in the chains and are not
 tested by scan, and since their selects are off in test mode, shifting leaves their contents
 alone.
+
+Revision B
+----------
+
+Revision B (``ptc_78b``) is the 78 MHz layout of release 1.2 with KEY_MIN at address 6
+(Interface, Revision B), added by a functional ECO (Plan, Revision B). For the chip it is a
+drop-in replacement of that revision:
+
+- Outline, pins, pin order, supply straps, macros and the clock trees' cells are unchanged; sign-off's
+  frozen check holds them against release 1.2's 78 MHz layout, and no cell of that layout moved.
+- The ports and their budgets are unchanged. The cluster inputs keep +1.595 ns and the trigger
+  outputs +3.716 ns of their budgets at 12.820 ns, within a few ps of release 1.2.
+- KEY_MIN resets to 0, at which the block classifies exactly as revision A. Software that never
+  writes address 6 sees no difference, except that address 6 now reads back what was written
+  there (bits 7:0).
+- The clock trees gained 32 sinks on existing leaves. ``clk_core`` reads 3.275 ns of insertion and
+  0.440 ns of skew at ss, and the worst clock-pin slew is 130.1 ps at tt (127.7 ps before).
+- The seven core scan chains hold 612 or 613 flops (607 or 608 before), and the chain order is
+  in the ECO's chain report (``build/ptc_78b/reports/scan_chains.rpt``), which the tester's
+  patterns must follow. The link chain is unchanged.
+- Power on the sustained workload is 107.19 mW at ss, 0.15 mW above release 1.2's 78 MHz layout.
+- ``make views`` writes its views into ``build/handoff/ptc_78b/``, with the same files as the
+  other revisions.
 
 Macros
 ------

@@ -19,6 +19,8 @@ Revision    Mode      Setup ss (ns)          Setup tt, ff (ns)      Hold ss, tt 
 75 MHz      shift     +7.269                 +9.825, +10.951        +0.211, +0.084         +0.031
 78 MHz      func      +0.238                 +4.038, +4.996         +0.298, +0.125         +0.056
 78 MHz      shift     +7.273                 +9.827, +10.952        +0.298, +0.125         +0.056
+Revision B  func      +0.240                 +4.041, +4.997         +0.294, +0.125         +0.056
+Revision B  shift     +7.133                 +9.750, +10.903        +0.298, +0.125         +0.056
 =========== ========= ====================== ====================== ====================== ======================
 
 Setup binds at ss and hold at ff. Every recovery, removal, pulse width and minimum period check
@@ -30,20 +32,22 @@ Worst path of each group
 
 ``checks/worst_paths.py`` gives the worst setup path of each group at ss in ``func`` with
 sign-off's parasitics. The 12.820 ns column of the 75 MHz layout is what the ECO started from,
-and the last column is release 1.2's layout after ECO rounds 1 to 5 (run13).
+the next is release 1.2's layout after ECO rounds 1 to 5 (run13), and the last is revision B's
+layout in the working checkout at 551519a. Revision B's compare and force gates sit in the
+sorter merge to trigger register group, which keeps 5.5 ns.
 
-================================ =============== =============== ===============
-Group                            75 MHz layout,  75 MHz layout,  78 MHz layout,
-                                 13.333 ns       12.820 ns       12.820 ns
-================================ =============== =============== ===============
-SRAM read to capture flop        +4.474          +4.218          +4.228
-window to road unit              +6.241          +5.728          +4.937
-road unit to sorter              +0.569          +0.056          +0.238
-sorter merge to trigger register +8.905          +8.392          +8.396
-cluster inputs                   +2.974          +2.661          +1.592
-trigger outputs                  +4.365          +4.052          +3.707
-link domain (25 ns)              +7.362          +7.362          +6.573
-================================ =============== =============== ===============
+================================ =============== =============== =============== ===============
+Group                            75 MHz layout,  75 MHz layout,  78 MHz layout,  Revision B,
+                                 13.333 ns       12.820 ns       12.820 ns       12.820 ns
+================================ =============== =============== =============== ===============
+SRAM read to capture flop        +4.474          +4.218          +4.228          +4.228
+window to road unit              +6.241          +5.728          +4.937          +4.952
+road unit to sorter              +0.569          +0.056          +0.238          +0.240
+sorter merge to trigger register +8.905          +8.392          +8.396          +5.508
+cluster inputs                   +2.974          +2.661          +1.592          +1.595
+trigger outputs                  +4.365          +4.052          +3.707          +3.716
+link domain (25 ns)              +7.362          +7.362          +6.573          +6.574
+================================ =============== =============== =============== ===============
 
 The road unit to sorter group is the one that limits the core clock. Its worst path runs from a
 reach register of road 3 into the key register of that road's sorting lane, through 15 logic

@@ -93,6 +93,47 @@ to the core clock that differs between runs. A run passes when its last line is 
 R1 to D5 refer to the Design review. The workload's figures must reach a cluster rate of 100
 and a latency of at most 12, and the design gives 9.
 
+Revision B
+~~~~~~~~~~
+
+Revision B's design file (``design_b.json``) sets the bench define ``PTC_REV_B``, and only it.
+Under the define the bench's reference keeps KEY_MIN with the order and reset rules of the
+Interface and zeroes every candidate below it before the winner is chosen, as the model does
+(``model/ptc_model.py``, whose tests show that this equals testing the winner alone and that 0x87
+is the largest key). Revision A builds the bench without the define and runs every check above
+unchanged; the bench's change for revision B only adds lines. Revision B keeps twelve runs:
+``idle`` moves into a new run, and the others change as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - What revision B adds
+   * - key_min
+     - The idle run first, then the reset value; writes and reads with bits 15:8 reading 0; 16
+       worked winners (keys 0x11 to 0x87, ties in one road and across roads, masked roads, no
+       candidate) at KEY_MIN of 0, K - 1, K, K + 1, 0x87, 0x88, 0xFF and random values, so a
+       winner of key K passes at K and gives the no-match word with intercept s0 at K + 1; a write
+       on edge k with clusters on edges k - 1 and k + 1 and a read straight after it; not-ready
+       clusters; a core reset in mid-traffic and one right after a write, with a cluster and a
+       read in the first cycles after it; a link reset that leaves KEY_MIN; 240 random clusters
+       with random register writes.
+   * - config, core_reset, both_resets
+     - Address 6 behaves as KEY_MIN in the random register writes; ``core_reset`` sets KEY_MIN
+       before each reset.
+   * - link_reset
+     - KEY_MIN is set during the run and read back at its end.
+   * - model
+     - A second pass of every vector at KEY_MIN of its winner's key, one above, one below and a
+       random value, against the winner test on the vector's word.
+   * - workload
+     - Unchanged, without KEY_MIN writes, since it gives the activity for power. The mixed
+       traffic of the other runs writes KEY_MIN on 2% of its words.
+
+One RTL fault cannot be seen at the ports: sampling KEY_MIN one edge later than the RTL does
+still gives every word, because a write lands one edge before the next cluster samples it.
+
 Gate level, coverage and mutants
 --------------------------------
 

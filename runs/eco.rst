@@ -524,6 +524,12 @@ Against the 75 MHz layout, rounds 1 to 5 and the patch together touch 1,714 of i
 any of them. The 3% of the timing rounds covers rounds 1 to 5 alone (2.94%), and the patch has its
 own budget. Sign-off's count of the same, without diodes, was not run against the 75 MHz layout.
 
+.. image:: ptc_78b_key_min.png
+
+The wires of the patch's nets (``make pictures``, every net whose name holds ``key_min``) sit in
+the middle band between the configuration registers, the cluster input and the trigger output,
+with the long scan hops to the four chains that pass farther away running west and east.
+
 How it got there
 ~~~~~~~~~~~~~~~~
 

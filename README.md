@@ -18,7 +18,41 @@ cells of the middle band. Our own clock trees are drawn alone in
 (link): each trunk leaves its pin, turns towards the centres and splits into branches, taps and
 leaves. The pictures come from `make pictures` (`flow/scripts/picture.py`).
 
-**Release 1.2 is commit 8f315bc.** run13 ran `make signoff THREADS=8`, `make views` and
+**Release 1.3 is commit 551519a.** It adds revision B of the second stepping, `ptc_78b`:
+release 1.2's 78 MHz layout with the KEY_MIN register (address 6), added by a functional ECO.
+run14 runs `make signoff THREADS=8`, `make views` and `signoff run --release` on the three
+configurations in a fresh clone at that commit, with an empty build folder
+([runs/run14.rst](runs/run14.rst)); its verdicts are recorded there once it ends. The figures of
+revision B below are those of the working checkout at 551519a, where the stage ran on the same
+8 threads from release 1.2's database.
+
+What changed from release 1.2 (commit 8f315bc) to release 1.3:
+
+- KEY_MIN (Interface, Revision B): every candidate whose key is below it scores nothing. Reset
+  0, which changes nothing; 0x88 or more gives the no-match word. The frozen RTL in `rtl/` is
+  unchanged; `rtl_b/` holds revision B's copies of `ptc_config`, `ptc_cluster_in`,
+  `ptc_trigger_out` and `ptc` (`make rtl-b-diff` shows the change), named by `design_b.json`.
+  No stage is added and the latency stays 9.
+- The bench and the model apply KEY_MIN per candidate under the bench define `PTC_REV_B`, which
+  only `design_b.json` sets; revision A runs every check unchanged. On `ptc_78b`: 16 bench
+  items, coverage 100% and 100%, mutants 30 of 30 and 20 of 20, gatesim on revision B's
+  synthesis and on the ECO netlist.
+- The functional ECO (`make eco-b`, `eco/key_min/`, [runs/eco.rst](runs/eco.rst), Revision B)
+  adds 32 scan flops, 73 gates in front of the existing logic, 12 taps, 22 scan-hop buffers and
+  21 antenna diodes, 160 cells in all against a budget of 300, and moves, resizes or removes no
+  cell. Sign-off's equivalence and RTL checks compare the layout with revision B's netlist, and
+  its frozen check holds ports, pins, pin order, outline, placement and the clock tree (with the
+  32 new sinks listed) against release 1.2's 78 MHz layout.
+- `signoff/ptc_78b.toml` carries every limit and goal of `ptc_78` and the 300-cell budget. The
+  power goal stays pending for `ptc_78b` (107.19 mW), as for `ptc_78`.
+- `make signoff` and `make views` now include `ptc_78b`, and the own checks run on its layout
+  with bad inputs made from it (`make floorplan-check-78b`, `clock-check-78b`,
+  `scan-check-78b`, `paths-78b`, `eco-check-78b`, and `antenna-margin` on all three layouts).
+  CI runs revision B's design, bench, coverage and mutants as well.
+- `ptc` and `ptc_78` are unchanged; run14 compares their databases and GDS with release 1.2's by
+  SHA-256.
+
+**Release 1.2 was commit 8f315bc.** run13 ran `make signoff THREADS=8`, `make views` and
 `signoff run --release` on both configurations in a fresh clone at that commit, with an empty
 build folder ([runs/run13.rst](runs/run13.rst)). `ptc` (75 MHz) gave SIGNOFF PASS with 31
 checks and its release check SIGNOFF PASS with 31. `ptc_78` (78 MHz) gave SIGNOFF OPEN, 31
@@ -89,29 +123,30 @@ All timing is at ss, 1.60 V, 100 C with 5% OCV (10% on the macros) and hold at f
 from sign-off's own extraction unless a row says otherwise. The design has one level, so its flat
 timing is the top's own timing. The 75 MHz figures are from run7 (commit d30ea87), whose layout
 run8, run9, run11 and run13 repeated byte for byte. The 78 MHz figures are from run13 (commit
-8f315bc), release 1.2's layout, unless a row names another run. The margins are
-discussed in [doc/timing.rst](doc/timing.rst).
+8f315bc), release 1.2's layout, unless a row names another run. Revision B's figures are from
+the working checkout at 551519a (database 8ec1ea24...), with sign-off's run and our checks on it.
+The margins are discussed in [doc/timing.rst](doc/timing.rst).
 
-| Target | Specification | 75 MHz revision | 78 MHz revision |
-|---|---|---|---|
-| Core clock | 13.333 ns, 12.820 ns; slack >= 0 | WNS +0.569 ns | WNS +0.238 ns (release 1.1: +0.250, release 1.0: +0.246) |
-| Hold | >= 0 | +0.031 ns at ff | +0.056 ns at ff (release 1.1: +0.052, release 1.0: +0.054) |
-| Scan shift | 40 ns | WNS +7.269 ns | +7.272 ns |
-| Insertion delay, skew | 3.5 ns, 0.7 ns at ss | core 3.304 and 0.463 ns, link 2.602 and 0.432 ns (`checks/clock_tree.py`) | the same trees: core 3.289 and 0.454 ns, link 2.592 and 0.443 ns |
-| Clock-pin slew | 150 ps at tt | 127.1 ps | 127.7 ps |
-| Slew, capacitance | 0.75 ns, Liberty | 0 pins over (worst 0.577 ns at an SRAM address pin) | 0 pins over (worst 0.641 ns at an SRAM address pin) |
-| Port budgets | cluster 45%, trigger 50%, hit link 10.0 ns | +2.974 and +4.365 ns left | +1.592 and +3.707 ns left (release 1.1: +1.592 and +3.755, release 1.0: +2.661 and +4.052) |
-| ECO cells touched | at most 3% of the frozen standard cells | - | 1,554 of 52,832 (2.94%, `checks/eco_cells.py`, with round 5's 213 antenna diodes; sign-off, which leaves diodes out, counts 2.54%) |
-| Throughput | 1 cluster per core cycle | 100% (`FIGURE cluster_rate_pct`) | 100% |
-| Latency | at most 12 core cycles | 9 cycles | 9 cycles |
-| Size | planned 38,000 cells | 43,201 cells in the synthesized netlist (sign-off's `synth_cells`), of which 41,339 are not buffers or ties (the count that the size check holds against its ceiling); 52,832 standard cells placed | 52,700 placed |
-| Outline | 3:2 die at 46% starting utilization | die 2486.76 x 1657.84 um (1.5000), core 2472.96 x 1648.32 um, 46.01% | the same |
-| Static IR drop | 3% per rail | 0.55% (8.8 mV), fed at the met5 strap ends | 0.56% (8.9 mV) |
-| Power | none: the specification sets no power limit. 78 MHz release goal (not a specification limit): at most 106.4 mW, the 75 MHz revision's figure of release 1.0 | 106.4 mW: 48.0 mW the macros' stated 6 mW each, 20.5 mW the macro view's internal power, 37.9 mW the standard cells | 107.04 mW (48.0, 21.2 and 37.8 mW); open, 0.64 mW over the goal (release 1.1: 107.03 mW, release 1.0: 108.39 mW) |
-| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Routing, antennas, DRC, LVS | clean | clean; worst antenna ratio 69.9% of its limit, no net above 70%, so the base flow's 30% ratio margin holds (`make antenna-margin`, run13) | clean; worst antenna ratio 69.97% of its limit, no net above 70%, so the 30% ratio margin holds after round 5 (release 1.1: 99.5%, 74 nets above 70%) |
-| Scan chains | 8, shifted through | 8 chains, 4,753 flops pass (`checks/scan/run.py`) | the same on the ECO netlist |
+| Target | Specification | 75 MHz revision | 78 MHz revision | Revision B (78 MHz) |
+|---|---|---|---|---|
+| Core clock | 13.333 ns, 12.820 ns; slack >= 0 | WNS +0.569 ns | WNS +0.238 ns (release 1.1: +0.250, release 1.0: +0.246) | WNS +0.240 ns |
+| Hold | >= 0 | +0.031 ns at ff | +0.056 ns at ff (release 1.1: +0.052, release 1.0: +0.054) | +0.056 ns at ff, in func and shift |
+| Scan shift | 40 ns | WNS +7.269 ns | +7.272 ns | +7.133 ns |
+| Insertion delay, skew | 3.5 ns, 0.7 ns at ss | core 3.304 and 0.463 ns, link 2.602 and 0.432 ns (`checks/clock_tree.py`) | the same trees: core 3.289 and 0.454 ns, link 2.592 and 0.443 ns | core 3.275 and 0.440 ns, link 2.591 and 0.442 ns |
+| Clock-pin slew | 150 ps at tt | 127.1 ps | 127.7 ps | 130.1 ps |
+| Slew, capacitance | 0.75 ns, Liberty | 0 pins over (worst 0.577 ns at an SRAM address pin) | 0 pins over (worst 0.641 ns at an SRAM address pin) | 0 pins over |
+| Port budgets | cluster 45%, trigger 50%, hit link 10.0 ns | +2.974 and +4.365 ns left | +1.592 and +3.707 ns left (release 1.1: +1.592 and +3.755, release 1.0: +2.661 and +4.052) | +1.595 and +3.716 ns left |
+| ECO cells touched | at most 3% of the frozen standard cells | - | 1,554 of 52,832 (2.94%, `checks/eco_cells.py`, with round 5's 213 antenna diodes; sign-off, which leaves diodes out, counts 2.54%) | functional ECO: 160 of 52,700 (0.30%) against the 78 MHz layout, within its budget of 300 cells (`checks/eco_cells.py`, 21 diodes included; sign-off counts 139); 1,714 of 52,832 (3.24%) against the 75 MHz layout with rounds 1 to 5 |
+| Throughput | 1 cluster per core cycle | 100% (`FIGURE cluster_rate_pct`) | 100% | 100% |
+| Latency | at most 12 core cycles | 9 cycles | 9 cycles | 9 cycles |
+| Size | planned 38,000 cells | 43,201 cells in the synthesized netlist (sign-off's `synth_cells`), of which 41,339 are not buffers or ties (the count that the size check holds against its ceiling); 52,832 standard cells placed | 52,700 placed | 43,305 cells synthesized; 52,860 placed |
+| Outline | 3:2 die at 46% starting utilization | die 2486.76 x 1657.84 um (1.5000), core 2472.96 x 1648.32 um, 46.01% | the same | the same |
+| Static IR drop | 3% per rail | 0.55% (8.8 mV), fed at the met5 strap ends | 0.56% (8.9 mV) | 0.56% (8.9 mV) |
+| Power | none: the specification sets no power limit. 78 MHz release goal (not a specification limit): at most 106.4 mW, the 75 MHz revision's figure of release 1.0 | 106.4 mW: 48.0 mW the macros' stated 6 mW each, 20.5 mW the macro view's internal power, 37.9 mW the standard cells | 107.04 mW (48.0, 21.2 and 37.8 mW); open, 0.64 mW over the goal (release 1.1: 107.03 mW, release 1.0: 108.39 mW) | 107.19 mW; open, 0.79 mW over the goal (pending as for the 78 MHz revision) |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Routing, antennas, DRC, LVS | clean | clean; worst antenna ratio 69.9% of its limit, no net above 70%, so the base flow's 30% ratio margin holds (`make antenna-margin`, run13) | clean; worst antenna ratio 69.97% of its limit, no net above 70%, so the 30% ratio margin holds after round 5 (release 1.1: 99.5%, 74 nets above 70%) | clean; worst antenna ratio 69.97% of its limit on the same untouched net, no net above 70% |
+| Scan chains | 8, shifted through | 8 chains, 4,753 flops pass (`checks/scan/run.py`) | the same on the ECO netlist | 8 chains, 4,785 flops pass, with the ECO's chain report |
 
 ## Build and test
 
@@ -124,10 +159,12 @@ fails on a mutated floorplan) and `signoff run --early` on the placed database.
 |---|---|
 | `make ci` | everything that CI runs, about 25 minutes on 8 threads |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages into build/ptc/, each rerun only when its inputs' content changes |
-| `make signoff THREADS=8` | every stage to GDS, `signoff run` on the 75 MHz configuration, the ECO rounds, `signoff run` on the 78 MHz configuration, then the own checks on both, the antenna margin check among them; 2 hours 11 minutes on 8 threads in run13 |
+| `make signoff THREADS=8` | every stage to GDS, `signoff run` on the 75 MHz configuration, the ECO rounds, `signoff run` on the 78 MHz configuration, revision B's ECO and `signoff run` on `ptc_78b`, then the own checks on the three layouts, the antenna margin check among them; 2 hours 11 minutes on 8 threads in run13, before revision B |
 | `make eco` | the ECO rounds of eco/ on a copy of the frozen layout, into build/ptc_78/ |
-| `make hashes` | SHA-256 of both revisions' final databases and GDS, into build/final.sha256 (also run by `make signoff`) |
-| `make views` (or `make handoff`) | the hand-off views of both revisions into build/handoff/ptc_75/ and ptc_78/: GDS, LEF abstract, Liberty at ss, tt and ff with supply pins, Verilog with and without supplies, SPEF at each corner, SDC of each mode; each model is timed in a chip netlist by OpenSTA, and that check must fail on the model as written |
+| `make eco-b` | revision B: its synthesis and the functional ECO (`eco/key_min/key_min.tcl`) on the 78 MHz layout, into build/ptc_78b/ |
+| `make rtl-b-diff` | revision B's change to the frozen RTL, as a diff of `rtl_b/` against `rtl/` |
+| `make hashes` | SHA-256 of the three final databases and GDS, into build/final.sha256 (also run by `make signoff`) |
+| `make views` (or `make handoff`) | the hand-off views of the three layouts into build/handoff/ptc_75/, ptc_78/ and ptc_78b/: GDS, LEF abstract, Liberty at ss, tt and ff with supply pins, Verilog with and without supplies, SPEF at each corner, SDC of each mode; each model is timed in a chip netlist by OpenSTA, and that check must fail on the model as written |
 | `make bench` | the bench through `signoff` |
 | `make model-check` | the reference model's tests |
 | `make floorplan-check` | our floorplan and scan-order check on the placed database, and its failing case |
@@ -137,6 +174,7 @@ fails on a mutated floorplan) and `signoff run --early` on the placed database.
 | `make paths` | the worst path of each group at 13.333 and 12.820 ns, and its failing case |
 | `make eco-check` | our count of the cells the ECO touched and of frozen cells, pins and outline, and its failing cases |
 | `make floorplan-check-78`, `clock-check-78`, `scan-check-78`, `paths-78` | the same checks on the 78 MHz layout |
+| `make floorplan-check-78b`, `clock-check-78b`, `scan-check-78b`, `paths-78b`, `eco-check-78b` | the same checks on revision B's layout, each with a bad input made from it; `eco-check-78b` holds the functional ECO to 300 cells, diodes included, and gives the share of all rounds and the patch against the 75 MHz layout |
 | `make antenna-margin` | our antenna margin check: the worst antenna ratios of both final layouts as a share of their limits, failing when a net is above 70% of a limit, a 30% ratio margin as OpenROAD's repair counts it (`flow/scripts/antenna_margin.py --check`; it stops on a report line it cannot read); it must also fail on release 1.1's 78 MHz layout (round 4); run by `make signoff`, which fails with it |
 | `make early` | `signoff run --early` on the placed database |
 | `make pictures` | the layout pictures in runs/ from the final DEF (`flow/scripts/picture.py`) |
@@ -152,19 +190,35 @@ Verilator, Icarus Verilog, KLayout, and Python 3 with pytest. The PDK is sky130A
 
 | Folder | Content |
 |---|---|
-| rtl/ | SystemVerilog, one module per file; the top is `ptc` |
+| rtl/ | SystemVerilog, one module per file; the top is `ptc`; frozen |
+| rtl_b/ | revision B's copies of the four modules that KEY_MIN changes; `design_b.json` names them with the rest of rtl/ |
 | tb/ | the self-checking top-level testbench (12 runs) |
 | model/ | the Python reference model, its tests and the generator of the bench's vectors |
 | constraints/ | SDC for the modes `func` and `shift`, and the flow's own |
 | flow/ | the Tcl flow: settings in flow/ptc/setup.tcl, stage scripts in flow/scripts/, floorplan, grid and scan in flow/ptc/ |
 | checks/ | our own checks: floorplan and scan order, four-state reset, scan shift, clock tree insertion and skew, worst paths, ECO cell count (the antenna margin check is flow/scripts/antenna_margin.py) |
-| signoff/ | the sign-off configurations of both revisions (ptc.toml, ptc_78.toml, shared settings in ptc_common.toml), the locked limits, the 78 MHz limits and the pending list |
-| tests/ | bench vectors and the bad inputs of our checks (cases/), the review-finding fault patches (faults/) |
+| signoff/ | the sign-off configurations (ptc.toml, ptc_78.toml, ptc_78b.toml; shared settings in ptc_common.toml, each revision's design file and faults in ptc_rev_a.toml and ptc_rev_b.toml), the locked limits, the 78 MHz and revision B limits and the pending list |
+| tests/ | bench vectors and the bad inputs of our checks (cases/), the review-finding fault patches (faults/, with revision B's in faults/rev_b/) |
 | doc/ | interface, plan, integration notes, timing margins, verification plan, design review |
-| eco/ | the ECO rounds of the 78 MHz revision, one Tcl file a round, the power and antenna analysis scripts and the generators of the rounds, and in eco/trials/ the power rounds that are not part of the revision |
+| eco/ | the ECO rounds of the 78 MHz revision, one Tcl file a round, the power and antenna analysis scripts and the generators of the rounds, in eco/trials/ the power rounds that are not part of the revision, and in eco/key_min/ revision B's functional ECO (the patch in Verilog, its generator and gates, and the stage's script) |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Open
+
+- Revision B's power is 107.19 mW, 0.79 mW over the 78 MHz goal; the goal stays pending for
+  `ptc_78b` (`signoff/pending`) with the analysis of the 78 MHz revision, and the release check of
+  `ptc_78b` fails on it alone. The patch adds 0.15 mW, mostly the scan-hop buffers and taps that
+  follow functional data.
+- Revision B's RTL is kept as copies of four modules in `rtl_b/`, so `duplicates` lists them
+  against `rtl/`; `make rtl-b-diff` gives the change itself.
+- Four of the seven core chains pass 300 um to 1.4 mm from the configuration registers, so their
+  new flops hang on long scan hops between two buffers (22 cells). A balanced count of four or
+  five flops a chain was kept over shorter hops.
+- The cumulative share of rounds 1 to 5 and the patch against the 75 MHz layout is 3.24% by our
+  count with diodes; sign-off's count of it was not run (its frozen table of `ptc_78b` starts from
+  the 78 MHz layout).
+- The functional ECO's router rerouted one net that the patch does not touch
+  (`u_sorter/u_merge/road_l2[5]`), which then took 10 antenna diodes.
 
 - The 78 MHz power goal of 106.4 mW is not met (`signoff/pending`): release 1.2 draws 107.04 mW,
   0.64 mW over, and round 5's antenna diodes leave 30 cells of the 3% budget. Four approaches
