@@ -521,8 +521,11 @@ Total                          160    0.30% of the 52,700 cells of ``ptc_78``; s
 
 Against the 75 MHz layout, rounds 1 to 5 and the patch together touch 1,714 of its 52,832 cells
 (3.24%) by ``checks/eco_cells.py``, diodes included, and 1,721 counting every cell touched in
-any of them. The 3% of the timing rounds covers rounds 1 to 5 alone (2.94%), and the patch has its
-own budget. Sign-off's count of the same, without diodes, was not run against the 75 MHz layout.
+any of them. Sign-off's frozen check, run on revision B's layout with the 75 MHz layout as its
+start (a scratch configuration, ``--only frozen``), counts 147 added, 376 removed, 934 resized and
+31 moved, 1,488 cells without the diodes, 2.80% by the formula of the 78 MHz revision's goal. The
+3% of the timing rounds covers rounds 1 to 5 alone (2.94% by ours), and the patch has its own
+budget.
 
 .. image:: ptc_78b_key_min.png
 

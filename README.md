@@ -136,7 +136,7 @@ The margins are discussed in [doc/timing.rst](doc/timing.rst).
 | Clock-pin slew | 150 ps at tt | 127.1 ps | 127.7 ps | 130.1 ps |
 | Slew, capacitance | 0.75 ns, Liberty | 0 pins over (worst 0.577 ns at an SRAM address pin) | 0 pins over (worst 0.641 ns at an SRAM address pin) | 0 pins over |
 | Port budgets | cluster 45%, trigger 50%, hit link 10.0 ns | +2.974 and +4.365 ns left | +1.592 and +3.707 ns left (release 1.1: +1.592 and +3.755, release 1.0: +2.661 and +4.052) | +1.595 and +3.716 ns left |
-| ECO cells touched | at most 3% of the frozen standard cells | - | 1,554 of 52,832 (2.94%, `checks/eco_cells.py`, with round 5's 213 antenna diodes; sign-off, which leaves diodes out, counts 2.54%) | functional ECO: 160 of 52,700 (0.30%) against the 78 MHz layout, within its budget of 300 cells (`checks/eco_cells.py`, 21 diodes included; sign-off counts 139); 1,714 of 52,832 (3.24%) against the 75 MHz layout with rounds 1 to 5 |
+| ECO cells touched | at most 3% of the frozen standard cells | - | 1,554 of 52,832 (2.94%, `checks/eco_cells.py`, with round 5's 213 antenna diodes; sign-off, which leaves diodes out, counts 2.54%) | functional ECO: 160 of 52,700 (0.30%) against the 78 MHz layout, within its budget of 300 cells (`checks/eco_cells.py`, 21 diodes included; sign-off counts 139); with rounds 1 to 5, 1,714 of 52,832 (3.24%) against the 75 MHz layout (sign-off: 1,488, 2.80%) |
 | Throughput | 1 cluster per core cycle | 100% (`FIGURE cluster_rate_pct`) | 100% | 100% |
 | Latency | at most 12 core cycles | 9 cycles | 9 cycles | 9 cycles |
 | Size | planned 38,000 cells | 43,201 cells in the synthesized netlist (sign-off's `synth_cells`), of which 41,339 are not buffers or ties (the count that the size check holds against its ceiling); 52,832 standard cells placed | 52,700 placed | 43,305 cells synthesized; 52,860 placed |
@@ -214,9 +214,10 @@ Verilator, Icarus Verilog, KLayout, and Python 3 with pytest. The PDK is sky130A
 - Four of the seven core chains pass 300 um to 1.4 mm from the configuration registers, so their
   new flops hang on long scan hops between two buffers (22 cells). A balanced count of four or
   five flops a chain was kept over shorter hops.
-- The cumulative share of rounds 1 to 5 and the patch against the 75 MHz layout is 3.24% by our
-  count with diodes; sign-off's count of it was not run (its frozen table of `ptc_78b` starts from
-  the 78 MHz layout).
+- Rounds 1 to 5 and the patch together touch 3.24% of the 75 MHz layout's cells by our count
+  with diodes (1,714), and 2.80% by sign-off's count without them (1,488, from a scratch run of
+  its frozen check with the 75 MHz layout as start). The 3% budget covers the timing rounds
+  alone (2.94%); the patch has its own budget of 300 cells.
 - The functional ECO's router rerouted one net that the patch does not touch
   (`u_sorter/u_merge/road_l2[5]`), which then took 10 antenna diodes.
 
