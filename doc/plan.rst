@@ -608,9 +608,18 @@ ungated ``clk_core`` leaves beside the configuration registers (``clk_core_direc
 ``_13``, with about 65 ps of clock-pin slew at tt), since the leaf of ENERGY_MIN and NOT_READY
 already has the block's worst clock-pin slew. The carry flops join the cluster input's gated
 leaves of edges 1, 2 and 3. No clock buffer or gate is added, moved or resized. Every new flop is
-a scan flop placed after the nearest flop of a core chain, four or five in each, which takes the
-seven core chains from 607 and 608 flops to 612 and 613. The ECO writes a new chain report, which
-the floorplan and scan checks read.
+a scan flop. Each core chain takes four or five of them as one group, in the gap between two
+neighbouring flops that the group lengthens least, which takes the seven core chains from 607
+and 608 flops to 612 and 613. Four chains pass 300 um or more from the configuration registers,
+so a scan hop over 150 um runs from a ``buf_4`` beside its driver to a ``buf_8`` beside the scan
+input, whose larger gate keeps the long wire within its antenna limit. The ECO writes a new chain
+report, which the floorplan and scan checks read.
+
+The patch's nets of 8 to 18 loads (the write select, the two address decodes, the readback
+inverter and the force signal) are driven through a ``buf_8``, since ABC sizes each gate for a
+single load. The cluster word's data and address nets already reach the configuration registers
+at up to 0.64 ns of slew at ss, so the patch reads them through a ``buf_2`` placed beside the
+nearest existing load, repeaters included, rather than loading them further.
 
 The stage ``key_min`` of the Makefile runs the round driver with this file on release 1.2's
 78 MHz layout, so it reroutes the changed nets, repairs antennas at the 30% margin and fills as
