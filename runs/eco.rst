@@ -485,6 +485,8 @@ the 78 MHz revision: ``make eco-b`` runs the stage ``key_min`` of the round driv
 78 MHz revision keeps rounds 1 to 5 and its database. The figures below are from the working
 checkout at e9f3424, where the stage ran on 8 threads on release 1.2's database (d8e6d388...)
 and gave the database 8ec1ea24..., and from ``signoff run signoff/ptc_78b.toml --record`` on it.
+run14, the fresh-clone run of release 1.3, gave the same DEF, netlist and GDS (f560628f...) and
+the same sign-off figures, in a database file that differs in bytes (6a4f77eb...).
 
 ============================== ============= ============= ==========================================
 Figure                         ``ptc_78``    ``ptc_78b``   Note

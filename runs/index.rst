@@ -30,6 +30,9 @@ run12  sign-off  +0.569    0.0        0.031     0        0         52832 488,547
 run12  ECO 4     +0.250    0.0        0.052     0        0         52487 474,635 um2, 50.1%
 run13  sign-off  +0.569    0.0        0.031     0        0         52832 488,547 um2, 50.5%
 run13  ECO 5     +0.238    0.0        0.056     0        0         52700 475,168 um2, 50.1%
+run14  sign-off  +0.569    0.0        0.031     0        0         52832 488,547 um2, 50.5%
+run14  ECO 5     +0.238    0.0        0.056     0        0         52700 475,168 um2, 50.1%
+run14  key_min   +0.240    0.0        0.056     0        0         52860 476,985 um2, 50.1%
 ====== ========= ========= ========== ========= ======== ========= ===== ====================
 
 run1 was made at commit 0a3e902 (placement 704 s on 4 threads). Its WNS at the 78 MHz period
@@ -78,6 +81,11 @@ file of 83f69d9, ``net2198`` over the slew limit), the second with the rule on a
 starts before those were stopped: one that put a single diode on each node (18 nodes were still
 above 70% after its first pass, most of them nodes that already had diffusion), and one that
 failed when its driver file was edited while it ran.
+run14 is the fresh-clone run of release 1.3 at commit 551519a: the 75 MHz and 78 MHz layouts are
+release 1.0's and 1.2's byte for byte, and the key_min row is revision B, release 1.2's 78 MHz
+layout after the functional ECO that adds KEY_MIN (ECO rounds of the 78 MHz revision, Revision
+B). Seven working-checkout starts of that stage came before it, five of which routed; their causes and fixes are in that
+record, and the last (at e9f3424) gave the DEF, netlist and GDS that run14 repeated.
 
 Records:
 
@@ -93,5 +101,6 @@ Records:
 - `run11, release 1.1 from a fresh clone at one commit <run11.rst>`_
 - `run12, release 1.1 rebuilt from a fresh clone after the fourth power approach <run12.rst>`_
 - `run13, release 1.2, the antenna margin back on the 78 MHz revision <run13.rst>`_
+- `run14, release 1.3, revision B of the second stepping <run14.rst>`_
 - `ECO rounds of the 78 MHz revision <eco.rst>`_
 - `Power of the 78 MHz revision <power.rst>`_

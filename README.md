@@ -20,11 +20,16 @@ leaves. The pictures come from `make pictures` (`flow/scripts/picture.py`).
 
 **Release 1.3 is commit 551519a.** It adds revision B of the second stepping, `ptc_78b`:
 release 1.2's 78 MHz layout with the KEY_MIN register (address 6), added by a functional ECO.
-run14 runs `make signoff THREADS=8`, `make views` and `signoff run --release` on the three
+run14 ran `make signoff THREADS=8`, `make views` and `signoff run --release` on the three
 configurations in a fresh clone at that commit, with an empty build folder
-([runs/run14.rst](runs/run14.rst)); its verdicts are recorded there once it ends. The figures of
-revision B below are those of the working checkout at 551519a, where the stage ran on the same
-8 threads from release 1.2's database.
+([runs/run14.rst](runs/run14.rst)). `ptc` gave SIGNOFF PASS with 31 checks (database 145d0399...,
+GDS 5853fedd..., release 1.0's). `ptc_78` gave SIGNOFF OPEN, 31 checks passed and only the
+pending power goal open, with release 1.2's database d8e6d388... and GDS 9b3d9e18....
+`ptc_78b` gave SIGNOFF OPEN, 31 checks passed and only the pending power goal open (107.19 mW),
+with database 6a4f77eb... and GDS f560628f.... Every own check passed on the three layouts and
+failed its bad input, and `make views` built the three layouts' views. The three release checks were still in their DRC step when this README was written; runs/run14.rst
+gives their verdicts once they end. The `ptc_78` and `ptc_78b` release checks must fail on the
+open power goal, since the release bars admit no open item.
 
 What changed from release 1.2 (commit 8f315bc) to release 1.3:
 
@@ -124,7 +129,7 @@ from sign-off's own extraction unless a row says otherwise. The design has one l
 timing is the top's own timing. The 75 MHz figures are from run7 (commit d30ea87), whose layout
 run8, run9, run11 and run13 repeated byte for byte. The 78 MHz figures are from run13 (commit
 8f315bc), release 1.2's layout, unless a row names another run. Revision B's figures are from
-the working checkout at 551519a (database 8ec1ea24...), with sign-off's run and our checks on it.
+run14 (commit 551519a).
 The margins are discussed in [doc/timing.rst](doc/timing.rst).
 
 | Target | Specification | 75 MHz revision | 78 MHz revision | Revision B (78 MHz) |
