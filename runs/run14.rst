@@ -132,5 +132,26 @@ Views and release checks
 ``make views`` exited 0 after 386 s and built the views of the three layouts. The chip-level
 OpenSTA check passed on all nine models, failed on the raw model as it must, and the supply
 script refused its three bad models. Each MANIFEST names its database by the hashes above
-(``ptc_78b``: 6a4f77eb...). The release checks then ran side by side. At 13:02, 25 minutes in, all three had passed every check
-up to LVS and were in DRC; their verdicts follow in the next version of this record.
+(``ptc_78b``: 6a4f77eb...). The release checks then ran side by side and gave::
+
+    SIGNOFF FAIL ptc (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, levels
+    ERROR routing      5 of 6 items passed, 536 s
+          error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 250 STEP 6614 ;; ...
+    FAIL  goals        7 of 8 items passed, 0 s
+          fail power_mw: 107.04 (at most 106.4) [open: ...]
+    SIGNOFF FAIL ptc_78 (not signed off): 31 passed; failed: goals; not applicable: rebuilt, levels
+    FAIL  goals        7 of 8 items passed, 0 s
+          fail power_mw: 107.19 (at most 106.4) [open: ...]
+    SIGNOFF FAIL ptc_78b (not signed off): 31 passed; failed: goals; not applicable: rebuilt, levels
+
+Three sign-off runs at once, with a CI run beside them, took more than the machine's 48 GB: the
+kernel killed one of the ``ptc`` routing check's OpenROAD tiles (out of memory, 8.7 GB resident),
+so that check could not run and failed. The ``ptc`` release check was run again alone, on the
+same build, and gave::
+
+    PASS  routing      6 of 6 items passed, 292 s
+    SIGNOFF PASS ptc: 31 passed; not applicable: frozen, rebuilt, levels
+
+The release bars admit no open item, so the pending power goal fails the ``ptc_78`` and
+``ptc_78b`` release checks, and nothing else does; each passed its other 31 checks, record and
+faults among them. Release checks are run one at a time from now on.

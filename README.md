@@ -27,9 +27,10 @@ GDS 5853fedd..., release 1.0's). `ptc_78` gave SIGNOFF OPEN, 31 checks passed an
 pending power goal open, with release 1.2's database d8e6d388... and GDS 9b3d9e18....
 `ptc_78b` gave SIGNOFF OPEN, 31 checks passed and only the pending power goal open (107.19 mW),
 with database 6a4f77eb... and GDS f560628f.... Every own check passed on the three layouts and
-failed its bad input, and `make views` built the three layouts' views. The three release checks were still in their DRC step when this README was written; runs/run14.rst
-gives their verdicts once they end. The `ptc_78` and `ptc_78b` release checks must fail on the
-open power goal, since the release bars admit no open item.
+failed its bad input, and `make views` built the three layouts' views. `signoff run --release` gave SIGNOFF PASS for `ptc` (31 checks; run again alone after the first
+attempt, one of three run side by side, lost a routing-check process to the machine's memory
+limit), and SIGNOFF FAIL for `ptc_78` and `ptc_78b` on the pending power goal alone, with 31
+checks passed each, since the release bars admit no open item.
 
 What changed from release 1.2 (commit 8f315bc) to release 1.3:
 
