@@ -153,18 +153,20 @@ Addr  Name         Acc  Reset    Content
                                  core sees them
 5     LINK_GAPS    ro   \-       15:8 first tag as the core holds it, 7:0 tag gaps counted by
                                  the link, modulo 256
-6     KEY_MIN      rw   0x0000   revision B only: bits 7:0, candidates with a lower key score
+6     KEY_MIN      rw   0x0000   revisions B, B1: bits 7:0, candidates with a lower key score
                                  nothing; bits 15:8 read 0. Revision A reads 0 and ignores
                                  writes here
-7-15  \-           \-   \-       read as 0, writes are ignored
+7     STEPPING     ro   0x00B1   revision B1 only: 7:4 base revision (0xB), 3:0 metal
+                                 revision (1), 15:8 zero. Revisions A and B read 0 here
+8-15  \-           \-   \-       read as 0, writes are ignored
 ===== ============ ==== ======== ==============================================================
 
 Writes to read-only addresses are ignored. LINK_STATUS and LINK_GAPS show link state through the
 core's synchronizers, so they lag the link by up to three core cycles. The tags and the gap count
 in them are exact only while live reads 1 and has done so for three core cycles; after a tag gap
 or a link reset they may read a mixed value until live rises again. The core reset clears
-CLUSTERS and NOT_READY and restores ROAD_MASK and ENERGY_MIN (and KEY_MIN on revision B). It keeps
-the road bank.
+CLUSTERS and NOT_READY and restores ROAD_MASK and ENERGY_MIN, and KEY_MIN on revisions B and B1.
+It keeps the road bank.
 
 Revision B: the minimum key
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,6 +194,22 @@ release 1.2) are revision A, where address 6 reads 0 and ignores writes.
 - Resets. The core reset restores 0. The link reset leaves KEY_MIN as it is.
 - Readback words, ``trg_readback`` and the latency of 9 are unchanged.
 
+Revision B1: the stepping code
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B1 is revision B with a read-only code at address 7, so that software can tell the
+steppings apart without writing a register. It is made from revision B's layout by a change in
+the metal layers alone, and the sign-off configuration ``ptc_78b1`` has it.
+
+- Value. STEPPING reads 0x00B1: the base revision 0xB in bits 7:4 and the metal revision 1 in bits
+  3:0. Bits 15:8 read 0.
+- Writes. Every revision ignores writes to address 7. A write there changes no register on
+  revision B1, and address 7 reads 0 afterwards on revisions A and B.
+- Resets. Neither reset changes STEPPING. A read accepted in the first cycle after a reset ends
+  returns 0x00B1, as does a read during traffic.
+- Addresses 8 to 15 read 0 on every revision. Nothing else changes: KEY_MIN, the readback words,
+  ``trg_readback`` and the latency of 9 are as on revision B.
+
 Order of requests on one resource
 ---------------------------------
 
@@ -201,7 +219,7 @@ requests meet.
 - Road write and lookup. A road write accepted on edge k takes effect for every cluster or road
   read accepted on edge k + 1 or later, and for none accepted earlier.
 - Register write and cluster. Exactly the same rule holds for ROAD_MASK and ENERGY_MIN, and for
-  KEY_MIN on revision B.
+  KEY_MIN on revisions B and B1.
 - Two writes to one road or register. The later one wins.
 - Counter read and cluster. A register read accepted on edge k counts the clusters accepted up
   to edge k - 1.

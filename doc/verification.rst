@@ -134,6 +134,72 @@ unchanged; the bench's change for revision B only adds lines. Revision B keeps t
 One RTL fault cannot be seen at the ports: sampling KEY_MIN one edge later than the RTL does
 still gives every word, because a write lands one edge before the next cluster samples it.
 
+Revision B1
+~~~~~~~~~~~
+
+Revision B1's design file (``design_b1.json``) sets the bench defines ``PTC_REV_B`` and
+``PTC_REV_B1``, and no other design file sets the second. Under it the bench expects STEPPING,
+0x00B1, wherever it reads address 7, the reads of all 16 addresses included, and lets no reset
+change it. The model gives 0x00B1 at address 7 on revision B1 and 0 on revisions A and B, ignores
+writes there on every revision, and its tests cover both resets, a read in the first cycle after
+them, reads among traffic and a write followed by a read. The bench's change for revision B1 only
+adds lines, and the twelve runs are those of revision B. The cases are those of the Interface,
+Revision B1: the stepping code.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Case
+     - Run
+     - How
+   * - \(a) after each reset alone
+     - core_reset, link_reset, both_resets
+     - Every address is read back after each of the three core resets, after a link reset in
+       mid-traffic and after the three pairs of resets.
+   * - \(b) during traffic
+     - core_reset, both_resets, link_reset, key_min
+     - The mixed traffic reads address 7 on 2% of its words, besides the random reads and writes
+       of every address. link_reset reads it in every core cycle through a link reset with
+       crossings running, and key_min among its 240 random clusters.
+   * - \(c) a read accepted in the first cycle after a reset ends
+     - core_reset, both_resets, link_reset
+     - A read of address 7 goes ahead of the first cluster and is accepted in the first cycle of
+       ``clu_ready`` after each of the three core resets and each of the three pairs. Through
+       the link reset the bench checks that a read is waiting when ``rst_link_n`` rises, so one
+       is accepted on the first core edge after it.
+   * - \(d) a write to address 7, then a read
+     - config, key_min
+     - With ROAD_MASK, ENERGY_MIN and KEY_MIN away from their reset values, six writes to
+       address 7 (0x0000, 0xFFFF, 0x00B0, 0xFF4E, 0x0001, 0x5A5A), each followed by a read of it
+       and a cluster, then every address and one position's road bytes read back. Then writes of
+       0, 0x00B1 and 0xFF4E with reads on either side. key_min writes every address but 6 and
+       reads all 16 back.
+   * - Revisions A and B: address 7
+     - config
+     - The same writes, reads and clusters expect 0 at address 7 and no other register changed,
+       and a write of 0x00B1 to it is read back as 0 (outside the define).
+
+Faulty designs, each a temporary copy outside the repository with a wrapper around the top or
+another module in place, were run through ``signoff run --only design,bench``, and each failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Fault
+     - Runs that fail
+   * - Address 7 reads 0x00B0 (revision B1)
+     - config, key_min, core_reset, link_reset, both_resets
+   * - A write to address 7 lands in KEY_MIN (revision B1)
+     - config, key_min
+   * - Address 7 reads 0 for a read accepted in the first cycle after a core reset (revision B1)
+     - core_reset, both_resets, at each of their three first-cycle reads and nowhere else
+   * - Revision B's configuration module under the revision B1 bench
+     - config, key_min, core_reset, link_reset, both_resets
+   * - Revision A reads 0x00B1 at address 7 (revision A's bench)
+     - config, core_reset, both_resets
+
 Gate level, coverage and mutants
 --------------------------------
 
@@ -142,6 +208,72 @@ start states and from all ones. For that reason the bench judges no output befor
 acted. It measures coverage of the RTL by the bench (90% of lines and branches, or 85% of
 toggles), and it plants mutants in copies of the RTL, of which the bench must catch 85% of 30
 over all modules and 70% of 20 more in control logic. A surviving mutant leads to a better test.
+
+Mutants of seeds 2 and 3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run CONFIG --only design,bench,mutants --seed 2`` and ``--seed 3`` draw other mutants
+than the default. On ``ptc`` and ``ptc_78b1`` they left survivors in the shared reset and link
+logic. Three of them break a specified behaviour that the bench did not check, and the bench now
+checks it, in lines that every revision runs:
+
+- ``hit_ready`` rises on the third link edge after the release of ``rst_link_n`` (Plan, Clocks,
+  resets and modes), so it must still be low after the first and second. Every run checks this
+  at each release that lies 0.1 ns or more clear of a link edge. A reset synchronizer whose first
+  flop keeps no reset lets go one edge early and fails here.
+- With ``test_mode`` at 1 each reset acts straight from its pin (Interface, Test mode), and
+  ``hit_ready`` rises on the edge after the synchronizer lets go, so on the first link edge.
+  test_mode now also pulses ``rst_link_n`` in test mode. A bypass that stays off fails here.
+- A link reset clears first, last and the gap counter (Plan, Clock domain crossing). link_reset
+  now ends with a tag gap, a link reset and no crossing after it, and LINK_STATUS and LINK_GAPS
+  must then read 0. A last that loads its stage's tag without the valid bit takes a tag from
+  before the reset and fails here.
+
+Each configuration was run before the new checks (``ptc`` on the bench of release 1.3,
+``ptc_78b1`` on the bench with the revision B1 checks) and after them. Caught counts both draws,
+30 over all modules and 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 6 13 13 56
+
+   * - Configuration
+     - Seed
+     - Caught before
+     - Caught after
+     - Left, and why
+   * - ``ptc``
+     - 2
+     - 46 of 50 (30, 16)
+     - 49 of 50 (30, 19)
+     - ``rtl/ptc_cluster_in.sv:80``, ``u_cluster_in.write_s0`` never reset. No difference at
+       the ports was found: all twelve runs pass on it, and config, idle, core_reset,
+       reset_write, both_resets and test_mode also from random starts and with bench seeds 0
+       to 2, and the road writes that reset_write accepts
+       just before ``rst_core_n`` falls complete on it as on the design. The Interface, Resets,
+       lets such a write complete or not, so no specified behaviour separates them.
+   * - ``ptc``
+     - 3
+     - 49 of 50 (30, 19)
+     - 50 of 50 (30, 20)
+     - none
+   * - ``ptc_78b1``
+     - 2
+     - 46 of 50 (30, 16)
+     - 49 of 50 (30, 19)
+     - ``rtl_b/ptc_cluster_in.sv:84``, the same register in revision B's module, for the same
+       reason.
+   * - ``ptc_78b1``
+     - 3
+     - 49 of 50 (30, 19)
+     - 50 of 50 (30, 20)
+     - none
+
+The survivors caught after were the link reset synchronizer's first flop without reset
+(``rtl/ptc_reset_sync.sv:12``, both seeds), its test-mode bypass stuck off
+(``rtl/ptc_reset_sync.sv:23``, seed 2) and last loaded without its valid bit
+(``rtl/ptc_hit_link.sv:202``, seed 2). With the default seed ``ptc``, ``ptc_78b`` and
+``ptc_78b1`` catch all 50, and their benches and coverage pass.
 
 Project checks
 --------------

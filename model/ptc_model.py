@@ -20,19 +20,33 @@ CLUSTERS = 2
 NOT_READY = 3
 LINK_STATUS = 4
 LINK_GAPS = 5
-KEY_MIN = 6          # revision B only
+KEY_MIN = 6          # revisions B and B1
+STEPPING = 7         # revision B1 only, read-only
 
 ROAD_MASK_RESET = 0xFFFF
 ENERGY_MIN_RESET = 0x0000
 KEY_MIN_RESET = 0x0000
 
+# STEPPING on revision B1: base revision 0xB in bits 7:4, metal revision 1 in bits 3:0, 15:8 zero.
+# Revisions A and B read 0 at address 7. No reset changes it, and writes are ignored.
+STEPPING_B1 = 0x00B1
+
 # The largest key {closeness, count} that a candidate can reach: closeness 8 needs an odd
 # offset, which leaves at most seven back strips in the window, and count 8 needs an even one.
 KEY_REACHABLE_MAX = 0x87
 
-# Revisions: A has no KEY_MIN (address 6 reads 0 and ignores writes), B has it.
+# Revisions: A has no KEY_MIN (address 6 reads 0 and ignores writes), B has it, and B1 is B with
+# STEPPING at address 7.
 REVISION_A = "A"
 REVISION_B = "B"
+REVISION_B1 = "B1"
+REVISIONS = (REVISION_A, REVISION_B, REVISION_B1)
+KEY_MIN_REVISIONS = (REVISION_B, REVISION_B1)
+
+
+def stepping(revision):
+    """What address 7 reads on a revision."""
+    return STEPPING_B1 if revision == REVISION_B1 else 0
 
 # Packet operations
 ROAD_WRITE = 0
@@ -402,8 +416,8 @@ class PtcCore:
     def __init__(self, roads=ROADS_MAX, strip_buffer=None, revision=REVISION_A):
         if not ROADS_MIN <= roads <= ROADS_MAX:
             raise ValueError(f"ROADS must lie in {ROADS_MIN} to {ROADS_MAX}, not {roads}")
-        if revision not in (REVISION_A, REVISION_B):
-            raise ValueError(f"revision must be {REVISION_A} or {REVISION_B}, not {revision}")
+        if revision not in REVISIONS:
+            raise ValueError(f"revision must be one of {', '.join(REVISIONS)}, not {revision}")
         self.revision = revision
         self.roads = roads
         self.mask_bits = (1 << roads) - 1
@@ -434,8 +448,9 @@ class PtcCore:
             LINK_STATUS: link.status_word,
             LINK_GAPS: link.gaps_word,
         }
-        if self.revision == REVISION_B:
+        if self.revision in KEY_MIN_REVISIONS:
             values[KEY_MIN] = self.key_min
+        values[STEPPING] = stepping(self.revision)
         return values.get(address, 0)
 
     def write_register(self, address, data):
@@ -443,8 +458,9 @@ class PtcCore:
             self.road_mask = data & self.mask_bits
         elif address == ENERGY_MIN:
             self.energy_min = data & 0xFFFF
-        elif address == KEY_MIN and self.revision == REVISION_B:
+        elif address == KEY_MIN and self.revision in KEY_MIN_REVISIONS:
             self.key_min = data & 0xFF
+        # STEPPING and the other read-only addresses ignore writes
 
     def cluster(self, word, link):
         tag, position, energy = unpack_cluster(word)

@@ -724,3 +724,93 @@ def test_key_min_order():
                         link=LIVE_FULL)
     old_words = [ptc.unpack_trigger(s.data) for s in old_slots if s.valid]
     assert [(w["closeness"], w["count"]) for w in old_words] == [(8, 1)] * 2
+
+
+# Revision B1: STEPPING
+
+def test_stepping_constants():
+    assert ptc.STEPPING == 7 and ptc.STEPPING_B1 == 0x00B1
+    assert ptc.STEPPING_B1 >> 4 & 0xF == 0xB and ptc.STEPPING_B1 & 0xF == 1 and ptc.STEPPING_B1 >> 8 == 0
+    assert [ptc.stepping(r) for r in (ptc.REVISION_A, ptc.REVISION_B, ptc.REVISION_B1)] == [0, 0, 0x00B1]
+
+
+def test_register_reset_values_per_revision():
+    assert [read(PtcCore(revision=ptc.REVISION_A), a) for a in range(16)] == [0xFFFF] + [0] * 15
+    assert [read(PtcCore(revision=ptc.REVISION_B), a) for a in range(16)] == [0xFFFF] + [0] * 15
+    assert [read(PtcCore(revision=ptc.REVISION_B1), a) for a in range(16)] == [0xFFFF] + [0] * 6 + [0x00B1] + [0] * 8
+
+
+@pytest.mark.parametrize("revision", [ptc.REVISION_A, ptc.REVISION_B, ptc.REVISION_B1])
+def test_stepping_write_ignored(revision):
+    core = PtcCore(revision=revision)
+    core.write_register(ptc.ROAD_MASK, 0x0F0F)
+    core.write_register(ptc.ENERGY_MIN, 0x1234)
+    core.write_register(ptc.KEY_MIN, 0x0042)
+    before = [read(core, a, LIVE_FULL) for a in range(16)]
+    for data in (0x0000, 0xFFFF, 0xBEEF, 0x00B0, 0x0001):
+        core.write_register(ptc.STEPPING, data)
+        assert [read(core, a, LIVE_FULL) for a in range(16)] == before
+    assert read(core, ptc.STEPPING) == ptc.stepping(revision)
+    assert (core.road_mask, core.energy_min) == (0x0F0F & core.mask_bits, 0x1234)
+    assert core.key_min == (0x42 if revision != ptc.REVISION_A else 0)
+
+
+def test_stepping_through_packets():
+    # a write to 7 leaves an empty slot, and the read after it gives 0x00B1 in its readback word
+    core = PtcCore(revision=ptc.REVISION_B1)
+    write = ptc.pack_packet(ptc.REGISTER_WRITE, ptc.STEPPING, 0x5A, 0x1234) | 0x3 << 28
+    read_packet = ptc.pack_packet(ptc.REGISTER_READ, ptc.STEPPING, 0x66, 0x7777)
+    slots = core.run([(True, write), (True, read_packet), (True, ptc.pack_packet(ptc.REGISTER_READ, 8))])
+    assert [(s.valid, s.readback) for s in slots[9:12]] == [(False, False), (False, True), (False, True)]
+    assert slots[10].data == 0xC76600B1
+    assert slots[11].data & 0xFFFF == 0
+
+    # revisions A and B read 0 after the same write
+    for revision in (ptc.REVISION_A, ptc.REVISION_B):
+        old = PtcCore(revision=revision)
+        old_slots = old.run([(True, write), (True, read_packet)])
+        assert [s.data for s in old_slots if s.readback] == [0xC7660000]
+
+
+def test_stepping_survives_resets():
+    core = PtcCore(revision=ptc.REVISION_B1)
+    link = HitLink()
+    sync = LinkSynchronizer()
+    for tag in range(20):
+        link.step(tag)
+    core.write_register(ptc.KEY_MIN, 0x0077)
+
+    # core reset alone
+    core.reset()
+    assert read(core, ptc.STEPPING) == 0x00B1 and read(core, ptc.KEY_MIN) == 0
+
+    # link reset alone: the core's registers stay
+    core.write_register(ptc.KEY_MIN, 0x0055)
+    state = link.step(reset=True)
+    sync.reset()
+    assert read(core, ptc.STEPPING, sync.step(state)) == 0x00B1 and read(core, ptc.KEY_MIN) == 0x55
+
+    # both at once, then a read in the first cycle after
+    core.reset()
+    state = link.step(reset=True)
+    slots = core.run([(True, ptc.pack_packet(ptc.REGISTER_READ, ptc.STEPPING))], link=sync.step(state))
+    assert [s.data & 0xFFFF for s in slots if s.readback] == [0x00B1]
+
+
+def test_stepping_in_traffic():
+    # reads of 7 among clusters and writes to every address always give 0x00B1
+    rng = random.Random(71)
+    core = PtcCore(revision=ptc.REVISION_B1)
+    words = []
+    for _ in range(200):
+        pick = rng.randrange(4)
+        if pick == 0:
+            words.append((False, ptc.pack_cluster(rng.getrandbits(8), rng.getrandbits(8), rng.getrandbits(16))))
+        elif pick == 1:
+            words.append((True, ptc.pack_packet(ptc.REGISTER_WRITE, rng.randrange(16), 0, rng.getrandbits(16))))
+        else:
+            words.append((True, ptc.pack_packet(ptc.REGISTER_READ, ptc.STEPPING)))
+    slots = core.run(words, link=LIVE_FULL)
+    readbacks = [s.data & 0xFFFF for s in slots if s.readback]
+    assert readbacks and all(value == 0x00B1 for value in readbacks)
+    assert [read(core, a) for a in range(8, 16)] == [0] * 8

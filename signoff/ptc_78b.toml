@@ -1,6 +1,8 @@
 include = ["signoff/ptc_78b.limits.toml", "signoff/ptc_common.toml", "signoff/ptc_rev_b.toml"]
+design = "design_b.json"
 
-# Revision B is the 78 MHz layout of release 1.2 with KEY_MIN added by a functional ECO.
+# Revision B is the 78 MHz layout of release 1.2 with KEY_MIN added by a functional ECO, and spare
+# cells for later metal-only changes.
 [files]
 synth = "build/ptc_78b/1_synth.v"
 odb = "build/ptc_78b/6_final.odb"

@@ -1,5 +1,4 @@
-# Revision B: the frozen RTL with KEY_MIN, the changed modules taken from rtl_b
-design = "design_b.json"
+# Faults of revision B's sources, which revisions B and B1 share
 
 # review findings R3 to R7 on revision B's sources
 [[fault]]
