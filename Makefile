@@ -44,7 +44,8 @@ endef
 	floorplan-check early fourstate-check scan-check clock-check signoff pictures eco eco-check paths \
 	floorplan-check-78 clock-check-78 scan-check-78 paths-78 antenna-margin \
 	rtl-b-diff synth-b eco-b eco-check-78b floorplan-check-78b clock-check-78b scan-check-78b paths-78b \
-	fourstate-check-b bench-b hashes \
+	fourstate-check-b bench-b hashes rtl-b1-diff synth-b1 eco-b1 mask-list \
+	floorplan-check-78b1 clock-check-78b1 scan-check-78b1 paths-78b1 eco-check-78b1 \
 	$(addprefix eco-round-,$(ECO_ROUNDS))
 
 # run-time views of the SRAM
@@ -133,9 +134,35 @@ eco-b: eco synth-b
 	    flow/scripts/eco.tcl flow/ptc/final.tcl flow/scripts/gds.py,ECO_STAGE=key_min ECO_FILE=eco/key_min/key_min.tcl \
 	    ECO_DIR=$(REVB_DIR) ECO_START=$(ECO_DIR)/6_final.odb ECO_ANTENNA_ON_MARGIN=1 \
 	    ECO_DIODE_PREFIX=ANTENNA_KEY_MIN_ SCAN_CHAINS=$(CHAINS) $(OPENROAD) flow/scripts/eco.tcl,$(REVB_DIR))
+	$(call stage,spares,$(COMMON) $(REVB_DIR)/key_min.odb eco/spares/spares.tcl flow/ptc/final.tcl flow/scripts/gds.py, \
+	    SPARE_DIR=$(REVB_DIR) SPARE_START=$(REVB_DIR)/key_min.odb $(OPENROAD) eco/spares/spares.tcl,$(REVB_DIR))
 	for suffix in odb def v gds; do \
-	    cmp -s $(REVB_DIR)/key_min.$$suffix $(REVB_DIR)/6_final.$$suffix || \
-	        cp $(REVB_DIR)/key_min.$$suffix $(REVB_DIR)/6_final.$$suffix; \
+	    cmp -s $(REVB_DIR)/spares.$$suffix $(REVB_DIR)/6_final.$$suffix || \
+	        cp $(REVB_DIR)/spares.$$suffix $(REVB_DIR)/6_final.$$suffix; \
+	done
+
+# revision B1 of the 78 MHz stepping
+# STEPPING is added to revision B's layout, spares included, by a metal-only change: the stage
+# rewires spare gates beside the configuration registers and routes the nets that it changes.
+REVB1_DIR ?= build/ptc_78b1
+RTL_B1 = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_b1.json"))["files"]))')
+
+# revision B1's change to revision B's RTL, as a diff
+rtl-b1-diff:
+	@for file in rtl_b1/*.sv; do diff -u rtl_b/$$(basename $$file) $$file || true; done
+
+synth-b1: macro-views
+	$(call stage,1_synth,design_b1.json $(COMMON) $(RTL_B1) flow/scripts/synth.tcl,DESIGN_JSON=design_b1.json \
+	    BUILD_DIR=$(REVB1_DIR) $(YOSYS) -c flow/scripts/synth.tcl,$(REVB1_DIR))
+
+eco-b1: eco-b synth-b1
+	$(call stage,stepping,$(COMMON) $(REVB_DIR)/6_final.odb eco/stepping/stepping.tcl flow/ptc/final.tcl \
+	    eco/stepping/pin_vias.py flow/scripts/gds.py flow/scripts/antenna_margin.py,ECO_DIR=$(REVB1_DIR) \
+	    ECO_START=$(REVB_DIR)/6_final.odb \
+	    $(OPENROAD) eco/stepping/stepping.tcl,$(REVB1_DIR))
+	for suffix in odb def v gds; do \
+	    cmp -s $(REVB1_DIR)/stepping.$$suffix $(REVB1_DIR)/6_final.$$suffix || \
+	        cp $(REVB1_DIR)/stepping.$$suffix $(REVB1_DIR)/6_final.$$suffix; \
 	done
 
 # own checks
@@ -269,21 +296,104 @@ paths-78b:
 # budget of 300; then the share of every round and the patch against the 75 MHz layout
 REVB_BUDGET = 300
 
+# The spare cells are counted apart, against the planned 764 (doc/plan.rst, Spare cells).
+REVB_SPARES = --spares 'spare_*' --spare-count 764
+
 eco-check-78b:
 	@mkdir -p $(CHECK_DIR_78B)
 	python3 checks/eco_cells.py $(ECO_DIR)/6_final.odb $(REVB_DIR)/6_final.odb --max-cells $(REVB_BUDGET) \
-	    --new-flops $(REVB_FLOPS) --report $(CHECK_DIR_78B)/eco_cells.rpt
+	    --new-flops $(REVB_FLOPS) $(REVB_SPARES) --report $(CHECK_DIR_78B)/eco_cells.rpt
 	python3 checks/eco_cells.py $(BUILD_DIR)/6_final.odb $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round).odb) \
-	    $(REVB_DIR)/6_final.odb --limit 100 --new-flops $(REVB_FLOPS) --report $(CHECK_DIR_78B)/eco_cells_75.rpt
+	    $(REVB_DIR)/6_final.odb --limit 100 --new-flops $(REVB_FLOPS) $(REVB_SPARES) \
+	    --report $(CHECK_DIR_78B)/eco_cells_75.rpt
 	openroad -python -exit tests/cases/eco_mutant.py over $(REVB_DIR)/6_final.odb $(CHECK_DIR_78B)/eco_over.odb
 	@if python3 checks/eco_cells.py $(ECO_DIR)/6_final.odb $(CHECK_DIR_78B)/eco_over.odb --max-cells $(REVB_BUDGET) \
-	    --new-flops $(REVB_FLOPS) --report $(CHECK_DIR_78B)/eco_over.rpt; then \
+	    --new-flops $(REVB_FLOPS) $(REVB_SPARES) --report $(CHECK_DIR_78B)/eco_over.rpt; then \
 	    echo "ECO cells check passed the over mutant of revision B"; exit 1; \
 	else echo "ECO cells check fails the over mutant of revision B, as it must"; fi
 	@if python3 checks/eco_cells.py $(ECO_DIR)/6_final.odb $(REVB_DIR)/6_final.odb --max-cells $(REVB_BUDGET) \
-	    --report $(CHECK_DIR_78B)/eco_flops.rpt; then \
+	    $(REVB_SPARES) --report $(CHECK_DIR_78B)/eco_flops.rpt; then \
 	    echo "ECO cells check passed revision B's new flops without their names"; exit 1; \
 	else echo "ECO cells check fails revision B's new flops without their names, as it must"; fi
+	openroad -python -exit tests/cases/eco_mutant.py spare $(REVB_DIR)/6_final.odb $(CHECK_DIR_78B)/eco_spare.odb
+	@if python3 checks/eco_cells.py $(ECO_DIR)/6_final.odb $(CHECK_DIR_78B)/eco_spare.odb --max-cells $(REVB_BUDGET) \
+	    --new-flops $(REVB_FLOPS) $(REVB_SPARES) --report $(CHECK_DIR_78B)/eco_spare.rpt; then \
+	    echo "ECO cells check passed revision B with a spare cell missing"; exit 1; \
+	else echo "ECO cells check fails revision B with a spare cell missing, as it must"; fi
+
+# own checks on revision B1's layout
+# Each check also runs on a bad input made from revision B1's layout, and must fail on it. The
+# metal-only change touches no cell, so its budget is none.
+SIGNOFF_OUT_78B1 ?= build/signoff/ptc_78b1
+CHECK_DIR_78B1 ?= build/checks_78b1
+SPEF_78B1 = --spef slow=$(SIGNOFF_OUT_78B1)/parasitics/ss_100C_1v60.spef \
+	--spef fast=$(SIGNOFF_OUT_78B1)/parasitics/ff_n40C_1v95.spef \
+	--spef typical=$(SIGNOFF_OUT_78B1)/parasitics/tt_025C_1v80.spef
+
+floorplan-check-78b1:
+	@mkdir -p $(CHECK_DIR_78B1)
+	openroad -python -exit checks/floorplan_check.py $(REVB1_DIR)/6_final.odb --netlist $(REVB1_DIR)/1_synth.v
+	FLOORPLAN_MUTANT_DB=$(REVB1_DIR)/6_final.odb FLOORPLAN_MUTANT_OUT=$(CHECK_DIR_78B1)/floorplan_mutant.odb \
+	    openroad -no_init -exit tests/cases/floorplan_mutant.tcl
+	@if openroad -python -exit checks/floorplan_check.py $(CHECK_DIR_78B1)/floorplan_mutant.odb \
+	    --netlist $(REVB1_DIR)/1_synth.v; then \
+	    echo "floorplan check passed a mutated revision B1 layout"; exit 1; \
+	else echo "floorplan check fails the mutated revision B1 layout, as it must"; fi
+
+clock-check-78b1:
+	@mkdir -p $(CHECK_DIR_78B1)
+	CORE_PERIOD=12.820 python3 checks/clock_tree.py $(REVB1_DIR)/6_final.odb $(SPEF_78B1) \
+	    --report $(CHECK_DIR_78B1)/clock_tree.rpt
+	BUILD_DIR=$(CHECK_DIR_78B1) CLOCK_TREE_DB=$(REVB1_DIR)/6_final.odb openroad -no_init -exit -threads $(THREADS) \
+	    tests/cases/clock_delayed_sink.tcl
+	@if CORE_PERIOD=12.820 python3 checks/clock_tree.py $(CHECK_DIR_78B1)/clock_delayed_sink.odb --corners slow \
+	    --report $(CHECK_DIR_78B1)/clock_delayed_sink.rpt; then \
+	    echo "clock tree check passed a delayed sink on revision B1"; exit 1; \
+	else echo "clock tree check fails the delayed sink on revision B1, as it must"; fi
+
+scan-check-78b1:
+	@mkdir -p $(CHECK_DIR_78B1)
+	python3 checks/scan/run.py $(REVB1_DIR)/6_final.v $(CHAINS_78B) --build $(CHECK_DIR_78B1)/scan
+	python3 tests/cases/scan_mutant.py swap $(CHAINS_78B) $(CHECK_DIR_78B1)/scan_swapped.rpt
+	python3 checks/scan/run.py $(REVB1_DIR)/6_final.v $(CHECK_DIR_78B1)/scan_swapped.rpt \
+	    --build $(CHECK_DIR_78B1)/scan_swap --expect-fail
+	python3 tests/cases/scan_mutant.py skip $(REVB1_DIR)/6_final.v $(CHAINS_78B) $(CHECK_DIR_78B1)/scan_skipped.v
+	python3 checks/scan/run.py $(CHECK_DIR_78B1)/scan_skipped.v $(CHAINS_78B) --build $(CHECK_DIR_78B1)/scan_skip \
+	    --expect-fail
+
+paths-78b1:
+	@mkdir -p $(CHECK_DIR_78B1)
+	python3 checks/worst_paths.py $(REVB1_DIR)/6_final.odb --spef $(SIGNOFF_OUT_78B1)/parasitics/ss_100C_1v60.spef \
+	    --periods 12.820 --report $(CHECK_DIR_78B1)/worst_paths.rpt
+	@if python3 checks/worst_paths.py $(REVB1_DIR)/6_final.odb --spef $(SIGNOFF_OUT_78B1)/parasitics/ss_100C_1v60.spef \
+	    --periods 12.820 --pattern 'window=^u_windw/' --report $(CHECK_DIR_78B1)/worst_paths_mistyped.rpt; then \
+	    echo "worst path report passed a group that matches nothing"; exit 1; \
+	else echo "worst path report fails a group that matches nothing, as it must"; fi
+
+eco-check-78b1:
+	@mkdir -p $(CHECK_DIR_78B1)
+	python3 checks/eco_cells.py $(REVB_DIR)/6_final.odb $(REVB1_DIR)/6_final.odb --max-cells 0 \
+	    --report $(CHECK_DIR_78B1)/eco_cells.rpt
+	openroad -python -exit tests/cases/eco_mutant.py over $(REVB1_DIR)/6_final.odb $(CHECK_DIR_78B1)/eco_over.odb
+	@if python3 checks/eco_cells.py $(REVB_DIR)/6_final.odb $(CHECK_DIR_78B1)/eco_over.odb --max-cells 0 \
+	    --report $(CHECK_DIR_78B1)/eco_over.rpt; then \
+	    echo "ECO cells check passed the over mutant of revision B1"; exit 1; \
+	else echo "ECO cells check fails the over mutant of revision B1, as it must"; fi
+
+# masks that revision B1 changes
+# A layer-by-layer comparison of the two GDS files. It fails where a mask below mcon differs,
+# so it must fail on revision B against the 78 MHz layout, which added cells.
+MASK_LAYERS = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+
+mask-list:
+	@mkdir -p $(CHECK_DIR_78B1)
+	klayout -zz -rd base=$(REVB_DIR)/6_final.gds -rd new=$(REVB1_DIR)/6_final.gds -rd layer_properties=$(MASK_LAYERS) \
+	    -rd report=$(CHECK_DIR_78B1)/mask_list.rpt -r checks/mask_list.py > $(CHECK_DIR_78B1)/mask_list.log
+	@grep '^masks that change' $(CHECK_DIR_78B1)/mask_list.rpt
+	@if klayout -zz -rd base=$(ECO_DIR)/6_final.gds -rd new=$(REVB_DIR)/6_final.gds -rd layer_properties=$(MASK_LAYERS) \
+	    -rd report=$(CHECK_DIR_78B1)/mask_list_revb.rpt -r checks/mask_list.py > $(CHECK_DIR_78B1)/mask_list_revb.log; then \
+	    echo "mask list passed revision B against the 78 MHz layout"; exit 1; \
+	else echo "mask list fails revision B against the 78 MHz layout, as it must"; fi
 
 # cells touched by the ECO rounds, and the frozen cells, pins and outline
 eco-check:
@@ -298,7 +408,7 @@ eco-check:
 	    else echo "ECO cells check fails the $$fault mutant, as it must"; fi; \
 	done
 
-# antenna margin of the three final layouts
+# antenna margin of the four final layouts
 # Every net keeps a 30% ratio margin, as OpenROAD's repair counts it: no ratio above 70% of its
 # limit. The check fails on round 4's layout (release 1.1), which has nets above that share.
 ANTENNA_MARGIN ?= 30
@@ -318,6 +428,11 @@ antenna-margin:
 	    $(OPENROAD) flow/scripts/antenna_report.tcl > $(CHECK_DIR_78B)/antennas_verbose.log
 	python3 flow/scripts/antenna_margin.py $(CHECK_DIR_78B)/antennas_verbose.rpt --margin $(ANTENNA_MARGIN) --check \
 	    | tee $(CHECK_DIR_78B)/antenna_margin.rpt
+	@mkdir -p $(CHECK_DIR_78B1)
+	ANTENNA_DB=$(REVB1_DIR)/6_final.odb ANTENNA_REPORT=$(CHECK_DIR_78B1)/antennas_verbose.rpt \
+	    $(OPENROAD) flow/scripts/antenna_report.tcl > $(CHECK_DIR_78B1)/antennas_verbose.log
+	python3 flow/scripts/antenna_margin.py $(CHECK_DIR_78B1)/antennas_verbose.rpt --margin $(ANTENNA_MARGIN) --check \
+	    | tee $(CHECK_DIR_78B1)/antenna_margin.rpt
 	ANTENNA_DB=$(ECO_DIR)/round4.odb ANTENNA_REPORT=$(CHECK_DIR_78)/antennas_round4.rpt \
 	    $(OPENROAD) flow/scripts/antenna_report.tcl > $(CHECK_DIR_78)/antennas_round4.log
 	@if python3 flow/scripts/antenna_margin.py $(CHECK_DIR_78)/antennas_round4.rpt --margin $(ANTENNA_MARGIN) \
@@ -335,18 +450,24 @@ pictures:
 	    -r flow/scripts/picture.py
 	klayout -zz -rd def=$(REVB_DIR)/6_final.def -rd out=runs/ptc_78b_key_min.png -rd 'nets=.*key_min.*' \
 	    -r flow/scripts/picture.py
+	klayout -zz -rd def=$(REVB_DIR)/6_final.def -rd out=runs/ptc_78b_spares.png -rd 'nets=spare_.*' \
+	    -r flow/scripts/picture.py
+	klayout -zz -rd def=$(REVB1_DIR)/6_final.def -rd out=runs/ptc_78b1_stepping.png -rd 'nets=stepping_.*' \
+	    -r flow/scripts/picture.py
 
 # continuous integration
 ci:
 	signoff run signoff/ptc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	signoff run signoff/ptc_78b.toml --only design,bench,coverage,mutants --out build/signoff-ci-b
+	signoff run signoff/ptc_78b1.toml --only design,bench,coverage,mutants --out build/signoff-ci-b1
 	$(MAKE) model-check fourstate-check
 	$(MAKE) ci-flow floorplan-check early
 
 # sign-off
 # Every stage from the synthesis on, the 75 MHz sign-off run, the ECO rounds, the 78 MHz run,
-# revision B's functional ECO and run, then the own checks on the three layouts. A failing
-# verdict does not stop what follows, and the target fails at the end.
+# revision B's functional ECO, spare cells and run, revision B1's metal-only change and run, then
+# the own checks on the four layouts and the mask list. A failing verdict does not stop what
+# follows, and the target fails at the end.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT_78 ?= build/signoff/ptc_78
 CHECK_DIR_78 ?= build/checks_78
@@ -360,17 +481,22 @@ signoff: finish
 	$(MAKE) eco-b
 	status=0; signoff run signoff/ptc_78b.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_78B) || status=$$?; \
 	    echo $$status > $(SIGNOFF_OUT_78B).status
+	$(MAKE) eco-b1
+	status=0; signoff run signoff/ptc_78b1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_78B1) || status=$$?; \
+	    echo $$status > $(SIGNOFF_OUT_78B1).status
 	$(MAKE) fourstate-check floorplan-check clock-check scan-check paths
 	$(MAKE) eco-check floorplan-check-78 clock-check-78 scan-check-78 paths-78
 	$(MAKE) eco-check-78b floorplan-check-78b clock-check-78b scan-check-78b paths-78b
+	$(MAKE) eco-check-78b1 floorplan-check-78b1 clock-check-78b1 scan-check-78b1 paths-78b1 mask-list
 	$(MAKE) hashes antenna-margin
 	@exit $$(( $$(cat $(SIGNOFF_OUT).status) || $$(cat $(SIGNOFF_OUT_78).status) || \
-	    $$(cat $(SIGNOFF_OUT_78B).status) ))
+	    $$(cat $(SIGNOFF_OUT_78B).status) || $$(cat $(SIGNOFF_OUT_78B1).status) ))
 
-# SHA-256 of the three final databases and layouts, for the run record
+# SHA-256 of the four final databases and layouts, for the run record
 hashes:
 	sha256sum $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds \
-	    $(REVB_DIR)/6_final.odb $(REVB_DIR)/6_final.gds | tee build/final.sha256
+	    $(REVB_DIR)/6_final.odb $(REVB_DIR)/6_final.gds $(REVB1_DIR)/6_final.odb $(REVB1_DIR)/6_final.gds \
+	    | tee build/final.sha256
 
 bench:
 	signoff run signoff/ptc.toml --only design,bench --out build/signoff-bench
@@ -381,5 +507,5 @@ include flow/views.mk
 
 # hand-off views of the three layouts, with every stage and ECO that they need
 views:
-	$(MAKE) eco-b
+	$(MAKE) eco-b1
 	$(MAKE) handoff

@@ -265,16 +265,26 @@ def run(args, out):
         out("frozen items changed: none")
     out("read %d databases in %.0f s" % (len(layouts), time.time() - started))
 
-    touched = len(total["touched"])
+    # Spare cells are counted apart from the patch, against their planned count.
+    spares = set()
+    if args.spares:
+        spares = {name for name in total["added"]
+                  if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spares)}
+        out("spare cells added (%s): %s, planned %s" % (
+            " ".join(args.spares), "{:,}".format(len(spares)), "{:,}".format(args.spare_count)))
+    touched = len(total["touched"] - spares)
+    spares_off = args.spares and len(spares) != args.spare_count
     if args.max_cells is None:
         over = touched * 100.0 > args.limit * denominator
         limit = "limit %s%%" % args.limit
     else:
         over = touched > args.max_cells
         limit = "limit %s cells" % "{:,}".format(args.max_cells)
-    verdict = "FAIL" if over or changed else "PASS"
+    verdict = "FAIL" if over or changed or spares_off else "PASS"
     summary = "eco cells check: %s, %s of %s standard cells touched (%.2f%%), %s" % (
         verdict, "{:,}".format(touched), "{:,}".format(denominator), share(touched, denominator), limit)
+    if args.spares:
+        summary += ", %s spare cells apart (planned %s)" % ("{:,}".format(len(spares)), "{:,}".format(args.spare_count))
     if changed:
         summary += ", %d frozen item%s changed" % (changed, "" if changed == 1 else "s")
     out(summary)
@@ -297,6 +307,9 @@ def main():
     parser.add_argument("--max-cells", type=int, help="cells touched at most, in place of --limit")
     parser.add_argument("--new-flops", nargs="+", default=[], metavar="PATTERN",
                         help="names of flops that a functional ECO may add (* matches any text)")
+    parser.add_argument("--spares", nargs="+", default=[], metavar="PATTERN",
+                        help="names of added spare cells, counted apart from the touched cells")
+    parser.add_argument("--spare-count", type=int, default=0, help="spare cells that must be added")
     parser.add_argument("--report", help="copy of the printed report")
     args = parser.parse_args()
 

@@ -294,3 +294,54 @@ netlists of both revisions. Layout checks and runs are named by the run record t
      - The frozen table of ``ptc_78b`` keeps placement, which covers every start cell, the macros
        among them, with ports, clock tree, pins, pin order and outline.
      - sign-off's frozen check of ``ptc_78b``
+
+Review of revision B1
+---------------------
+
+The plan for the spare cells and revision B1 (STEPPING by a metal-only change) was reviewed
+before either was built, against the plan, the interface, the sign-off files, revision B's ECO
+scripts and the round driver. Its findings are numbered S1 to S4 within this section, apart from
+the second plan review's S1 to S4 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare flip-flops with the clock pin tied would appear as unclocked register pins in every
+       mode and corner of the timing check (56 of them), and no list exempts them, so neither
+       ``ptc_78b`` nor ``ptc_78b1`` could pass.
+     - high
+     - The groups hold no flip-flop, and a later fix that needs a register stays an all-layer
+       change (Plan, Spare cells). One group was tried first on a copy of the database with
+       sign-off's logic, timing and routing checks.
+     - sign-off of ``ptc_78b`` and ``ptc_78b1``; the trial group's run (runs/eco.rst, Spare cells)
+   * - S2
+     - A spare ``conb_1`` dropped into a free site with no padding can sit beside a spare
+       ``nand2`` in a three-site gap and break npc.2 in the all-layer base.
+     - medium
+     - Each spare ``conb_1`` keeps one free site on each side during legalization, every other
+       cell is locked, and fill goes back afterwards.
+     - DRC of ``ptc_78b`` in sign-off
+   * - S3
+     - Revision B1 had too few ways to repair an antenna. The round driver reroutes every net
+       whose pins change and the router moves neighbours too, and revision B's first route left
+       12 nodes above the margin, which took 21 diodes. The plan gave two spare diodes a group,
+       no layer change, and no cell may be added.
+     - medium
+     - ``eco/stepping/stepping.tcl`` reroutes a node above the margin one layer higher first,
+       then joins a spare diode. The groups beside the configuration registers, the cluster input
+       and the trigger output hold eight diodes each.
+     - antenna margin check on the ``ptc_78b1`` layout; routing and antenna in sign-off
+   * - S4
+     - The test that address 7 reads 0 sat under the define that only revision B1's design file
+       sets, so revisions A and B never compiled it.
+     - low
+     - That test runs outside the define on revisions A and B, and the STEPPING tests run on B1.
+     - bench of ``ptc``, ``ptc_78b`` and ``ptc_78b1`` (Verification plan)
+

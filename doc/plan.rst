@@ -628,6 +628,97 @@ against that layout, antenna diodes and any timing repair included. ``checks/eco
 holds it with the diodes counted, and sign-off holds it as a goal of ``ptc_78b`` from its own
 counts, which leave the diodes out.
 
+Spare cells
+~~~~~~~~~~~
+
+Revision B is the second stepping's new all-layer tapeout, so its layout carries spare gates
+that a later fix can wire up by changing metal masks only. The stage ``spares`` of the Makefile
+(``eco/spares/spares.tcl``) runs after ``key_min`` on its database and writes revision B's final
+database and GDS. It changes no functional cell, net, clock or scan connection.
+
+=========== ========================================================================== ======
+Group       Cells                                                                       Count
+=========== ========================================================================== ======
+Grid        two ``inv_2``, two ``nand2_2``, two ``nor2_2``, one ``nand3_2``,               13
+            ``mux2_2``, ``xor2_2`` and ``buf_4``, two ``diode_2``, one ``conb_1``
+Unit        the same gates with eight ``diode_2``                                          19
+=========== ========================================================================== ======
+
+Fifty groups sit on a grid of 12 columns by 4 rows over the middle band (about 206 by 182 um)
+and in the centre gaps of the two macro rows. Six more sit beside the configuration registers'
+stage-2 read, the cluster input's stage registers and the trigger output's last stage, two each,
+where a fix to registers, readback or the trigger word would need gates. That gives 56 groups
+and 764 cells, about 1.4% of the placed cells. The groups beside a unit hold eight diodes,
+because revision B's patch needed 21 diodes and a metal-only change cannot add one.
+
+There is no spare flip-flop. A spare register with its clock tied would be reported as an
+unclocked register pin in every mode, and one on a clock leaf would cost clock power and change
+the tree, so a later fix that needs a register stays an all-layer change.
+
+Each group's centre is found by query: a grid point, or for a unit the two windows within 60 um
+of its cells' centroid that hold the most fill, 40 um apart at least. Fill within 20 um of the
+centre in x and two rows in y is taken out, the group's cells go in at the centre and are
+legalized into the free sites with every other cell locked, and fill goes back into what is
+left. The tie cell keeps one free site on each side, since ``conb_1`` breaks npc.2 beside some
+cells. Every input of a spare gate goes to its group's ``conb_1`` output LO (a diode's pin stays
+open) and every output is left open, so a spare never toggles and costs only leakage. The
+names start with ``spare_``: ``spare_g01`` to ``spare_g50`` on the grid and ``spare_config_0``,
+``spare_cluster_1`` and so on beside the units.
+
+Revision B's functional budget stays 300 cells for the patch. ``checks/eco_cells.py`` holds the
+patch to 300 and the spares to their planned 764, each apart. Sign-off counts every added cell
+but the antenna diodes in ``cells_added``, spares included, and its frozen table's exceptions do
+not take them out (the trial group showed it, see runs/eco.rst). Its goal for ``ptc_78b`` is
+therefore the patch's 300 plus the 616 spares that its count sees (764 less 148 diodes), 916.
+
+Revision B1
+-----------
+
+Revision B1 adds STEPPING (see the Interface, Revision B1) to revision B's layout by a change
+in the metal layers alone, and is signed off as a fourth configuration, ``ptc_78b1``. Its RTL is
+revision B's with ``rtl_b1/ptc_config.sv`` in place of ``ptc_config``, which ``design_b1.json``
+lists, and ``make rtl-b1-diff`` shows the change.
+
+The read of address 7 needs a decode of ``address_s1 == 7`` and an OR of the code's bits 0, 4,
+5 and 7 into the stage-2 register read. The existing read gives 0 at address 7, and so does
+revision B's address-6 term, so the OR gives exactly 0x00B1 there and changes nothing at any
+other address. A road read of road 7 keeps its road byte, since stage 3 takes the register read
+only for register operations.
+
+========================== ================================= ===================================
+Function                   Spare                             Inputs
+========================== ================================= ===================================
+low three address bits     ``nand3_2``                       ``address_s1[0]``, ``[1]``, ``[2]``
+address 7                  ``nor2_2``                        that output and ``address_s1[3]``
+bits 0 and 4               ``mux2_2``                        old D on A0, address 7 on A1 and S
+bits 5 and 7               ``nor2_2`` and ``inv_2``          old D and address 7
+========================== ================================= ===================================
+
+That takes eight gates from the two groups beside the configuration registers
+(``eco/stepping/stepping.tcl``). A spare input leaves its tie for a signal, and a spare output
+takes over the rewired D pin of ``register_s2``. No cell is added, removed, moved or resized and
+the fill is not touched, so the stage runs neither the round driver's filler removal nor its
+diode insertion. The changed nets, the two groups' tie nets among them, are routed again by
+incremental global and detailed routing. A node still above the 30% antenna margin is rerouted
+first with its net one layer higher, which leaves the gate only a short stub below the long
+segment, and then takes a spare diode of the same two groups.
+
+Every via from li1 to met1 brings its own li1 square, the size of its cut. The router's access
+point can leave a few nm of that square off the cell's li1 pin, and a reroute can take away such
+a square that revision B had, so a metal-only change can still alter the li1 mask. The router
+keeps its access points whatever blockage is put on li1, mcon or met1, so the stage puts the
+li1 right after routing (``eco/stepping/pin_vias.py``). A new via that leaves its pin moves
+onto it by the distance that it overhangs, with a met1 patch back to where its wire lands, and a
+square that a reroute took away is drawn again on li1 alone. The stage then compares the li1 of
+every via with revision B's and fails on any difference, and the mask list compares the GDS.
+
+``ptc_78b1`` is frozen against revision B's final database for its base layers (the same cells in
+the same places, fill too), ports, pins, pin order, outline and clock tree, and holds the
+rerouted nets to 100 at most. The mask list (``make mask-list``, ``checks/mask_list.py``)
+compares B1's GDS with revision B's layer by layer and names the masks that change. It fails
+when a mask below mcon differs, and it fails on revision B against the 78 MHz layout, which
+added cells.
+
 Scan
 ----
 
@@ -695,3 +786,5 @@ The 78 MHz revision has a second sign-off configuration on the ECO's database, w
 limits at the new period and a frozen table against the 75 MHz layout. Revision B's
 configuration ``ptc_78b`` has the 78 MHz limits, the functional budget and a frozen table against
 the 78 MHz layout.
+Revision B1's configuration ``ptc_78b1`` has the 78 MHz limits, a frozen table against
+revision B's layout with its base layers kept, and a bound on the rerouted nets.

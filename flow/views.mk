@@ -1,7 +1,7 @@
 # Hand-off views of the final block for the chip team, one folder for each revision
 
 # The rules take the Makefile's settings, so this file is included after them.
-$(foreach name,BUILD_DIR ECO_DIR REVB_DIR VIEW_DIR MACRO CONSTRAINTS OPENROAD,\
+$(foreach name,BUILD_DIR ECO_DIR REVB_DIR REVB1_DIR VIEW_DIR MACRO CONSTRAINTS OPENROAD,\
 	$(if $(value $(name)),,$(error flow/views.mk: $(name) is not set, include this file after it)))
 handoff_goal := $(.DEFAULT_GOAL)
 
@@ -9,12 +9,15 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_DB_75 ?= $(BUILD_DIR)/6_final.odb
 HANDOFF_DB_78 ?= $(ECO_DIR)/6_final.odb
 HANDOFF_DB_78B ?= $(REVB_DIR)/6_final.odb
+HANDOFF_DB_78B1 ?= $(REVB1_DIR)/6_final.odb
 HANDOFF_PERIOD_75 = 13.333
 HANDOFF_PERIOD_78 = 12.820
 HANDOFF_PERIOD_78B = 12.820
+HANDOFF_PERIOD_78B1 = 12.820
 HANDOFF_TITLE_75 = 75 MHz revision
 HANDOFF_TITLE_78 = 78 MHz revision
 HANDOFF_TITLE_78B = revision B of the 78 MHz stepping
+HANDOFF_TITLE_78B1 = revision B1 of the 78 MHz stepping
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SUPPLY_ss_100C_1v60 = 1.60
 HANDOFF_SUPPLY_tt_025C_1v80 = 1.80
@@ -29,9 +32,9 @@ HANDOFF_MODEL_CHECK = checks/model_check.tcl checks/chip_top.v
 HANDOFF_RAW = $(HANDOFF_DIR)/raw
 HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
 
-.PHONY: handoff handoff-75 handoff-78 handoff-78B
+.PHONY: handoff handoff-75 handoff-78 handoff-78B handoff-78B1
 
-handoff: handoff-75 handoff-78 handoff-78B handoff-faults
+handoff: handoff-75 handoff-78 handoff-78B handoff-78B1 handoff-faults
 
 # one OpenROAD session
 # $(call handoff_session,VIEW,REVISION,VARIABLES)
@@ -152,6 +155,7 @@ endef
 $(eval $(call handoff_revision,75,$(HANDOFF_DIR)/ptc_75,$(HANDOFF_DB_75)))
 $(eval $(call handoff_revision,78,$(HANDOFF_DIR)/ptc_78,$(HANDOFF_DB_78)))
 $(eval $(call handoff_revision,78B,$(HANDOFF_DIR)/ptc_78b,$(HANDOFF_DB_78B)))
+$(eval $(call handoff_revision,78B1,$(HANDOFF_DIR)/ptc_78b1,$(HANDOFF_DB_78B1)))
 
 # bad inputs
 # The raw typical model of the 75 MHz revision still has its supplies as signal pins, so the

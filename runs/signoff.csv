@@ -34,18 +34,18 @@ ptc_78,timed_endpoints,20750
 ptc_78,wire_length_um,2.56016e+06
 ptc_78b,bench_cluster_rate_pct,100
 ptc_78b,bench_latency_cycles,9
-ptc_78b,cell_area_um2,476985
+ptc_78b,cell_area_um2,481910
 ptc_78b,core_area_um2,4.0695e+06
 ptc_78b,die_area_um2,4.12265e+06
 ptc_78b,die_aspect,1.5
-ptc_78b,eco_cells_touched,139
+ptc_78b,eco_cells_touched,755
 ptc_78b,excepted_endpoints,524
 ptc_78b,exceptions,12
-ptc_78b,hold_slack_ns,0.056023
+ptc_78b,hold_slack_ns,0.056016
 ptc_78b,max_delays_ns,91.153
 ptc_78b,period_ns,12.82
-ptc_78b,power_mw,107.187
-ptc_78b,setup_slack_ns,0.239983
+ptc_78b,power_mw,107.19
+ptc_78b,setup_slack_ns,0.239426
 ptc_78b,synth_cells,43305
 ptc_78b,timed_endpoints,20894
-ptc_78b,wire_length_um,2.57572e+06
+ptc_78b,wire_length_um,2.57765e+06

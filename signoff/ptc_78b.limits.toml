@@ -87,11 +87,15 @@ min = 1.4999
 max = 1.5001
 
 # functional ECO budget: cells added, removed, resized or moved against the 78 MHz revision's
-# final layout, by sign-off's count (which leaves antenna diodes out; make eco-check-78b counts them)
+# final layout, by sign-off's count, which leaves antenna diodes out (make eco-check-78b counts
+# them). The spare cells are added too, and the frozen table's exceptions do not take them out of
+# cells_added, so the bound is the patch's 300 plus the 616 spares that this count sees (764
+# planned, less their 148 diodes). make eco-check-78b holds the patch to 300 and the spares to
+# 764 apart.
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 300
+max = 916
 
 # power on the sustained workload at ss and 12.820 ns, at most the 75 MHz revision's figure of
 # release 1.0

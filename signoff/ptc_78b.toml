@@ -21,7 +21,7 @@ sdc = ["constraints/ptc_shift.sdc"]
 start = "build/ptc_78/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["u_config.key_min*", "u_cluster_in.key_min_s*"]
-reason = "the functional ECO adds KEY_MIN's gates and flops in free sites, and the 32 flops join existing clock leaves; no cell of the 78 MHz layout moves or is removed"
+reason = "the functional ECO adds KEY_MIN's gates and flops in free sites, and the 32 flops join existing clock leaves; the spare cells go into free sites too; no cell of the 78 MHz layout moves or is removed"
 
 [power]
 workload = "test=workload +period_ns=12.82"

@@ -92,9 +92,21 @@ def flop(db, block):
     sys.exit("eco_mutant: no clock buffer could be resized")
 
 
+def spare(db, block):
+    # One spare tie cell goes, so the spare count falls one short of the plan.
+    ties = sorted((inst for inst in block.getInsts()
+                   if inst.getName().startswith("spare_") and inst.getMaster().getName().endswith("conb_1")),
+                  key=lambda inst: inst.getName())
+    if not ties:
+        sys.exit("eco_mutant: no spare tie cell found")
+    name = ties[0].getName()
+    odb.dbInst_destroy(ties[0])
+    print("eco_mutant: spare, %s removed" % name)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("mutant", choices=["over", "flop"])
+    parser.add_argument("mutant", choices=["over", "flop", "spare"])
     parser.add_argument("input")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -104,6 +116,8 @@ def main():
     block = db.getChip().getBlock()
     if args.mutant == "over":
         over(db, block)
+    elif args.mutant == "spare":
+        spare(db, block)
     else:
         flop(db, block)
     odb.write_db(db, args.output)
