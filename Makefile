@@ -466,24 +466,32 @@ ci:
 # sign-off
 # Every stage from the synthesis on, the 75 MHz sign-off run, the ECO rounds, the 78 MHz run,
 # revision B's functional ECO, spare cells and run, revision B1's metal-only change and run, then
-# the own checks on the four layouts and the mask list. A failing verdict does not stop what
-# follows, and the target fails at the end.
+# the own checks on the four layouts and the mask list. Each sign-off run goes to the background
+# while the next stages are built, with its log beside its folder. A failing verdict does not stop
+# what follows, and the target fails at the end.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 6
 SIGNOFF_OUT_78 ?= build/signoff/ptc_78
 CHECK_DIR_78 ?= build/checks_78
+SIGNOFF_OUTS = $(SIGNOFF_OUT) $(SIGNOFF_OUT_78) $(SIGNOFF_OUT_78B) $(SIGNOFF_OUT_78B1)
+
+# $(call signoff_run,CONFIGURATION,FOLDER)
+define signoff_run
+	{ status=0; signoff run $(1) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(2) > $(2).log 2>&1 || status=$$?; \
+	    echo $$status > $(2).status; echo "$(1): $$(tail -n 1 $(2).log)"; } &
+endef
 
 signoff: finish
-	status=0; signoff run signoff/ptc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
-	    echo $$status > $(SIGNOFF_OUT).status
-	$(MAKE) eco
-	status=0; signoff run signoff/ptc_78.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_78) || status=$$?; \
-	    echo $$status > $(SIGNOFF_OUT_78).status
-	$(MAKE) eco-b
-	status=0; signoff run signoff/ptc_78b.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_78B) || status=$$?; \
-	    echo $$status > $(SIGNOFF_OUT_78B).status
-	$(MAKE) eco-b1
-	status=0; signoff run signoff/ptc_78b1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_78B1) || status=$$?; \
-	    echo $$status > $(SIGNOFF_OUT_78B1).status
+	mkdir -p build/signoff
+	rm -f $(addsuffix .status,$(SIGNOFF_OUTS))
+	$(call signoff_run,signoff/ptc.toml,$(SIGNOFF_OUT)) \
+	$(MAKE) eco; \
+	$(call signoff_run,signoff/ptc_78.toml,$(SIGNOFF_OUT_78)) \
+	$(MAKE) eco-b; \
+	$(call signoff_run,signoff/ptc_78b.toml,$(SIGNOFF_OUT_78B)) \
+	$(MAKE) eco-b1; \
+	$(call signoff_run,signoff/ptc_78b1.toml,$(SIGNOFF_OUT_78B1)) \
+	wait
 	$(MAKE) fourstate-check floorplan-check clock-check scan-check paths
 	$(MAKE) eco-check floorplan-check-78 clock-check-78 scan-check-78 paths-78
 	$(MAKE) eco-check-78b floorplan-check-78b clock-check-78b scan-check-78b paths-78b

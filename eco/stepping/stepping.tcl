@@ -92,22 +92,27 @@ proc new_net {name} {
 global_route -start_incremental
 
 # decode of address 7
+# Bits 1 and 2 come from revision B's address-6 decode (key_min_patch_n142, the NAND of them),
+# because a new load on address_s1[1] took its slew past 0.75 ns at ss.
 set address0 [find_net {address_s1\[0\]}]
-set address1 [find_net {address_s1\[1\]}]
-set address2 [find_net {address_s1\[2\]}]
 set address3 [find_net {address_s1\[3\]}]
+set high_two_n [find_net key_min_patch_n142]
 
-set decode_low [take_spare nand3_2]
-set low_three [new_net stepping_address_low]
-join_pin $decode_low A $address0
-join_pin $decode_low B $address1
-join_pin $decode_low C $address2
-join_pin $decode_low Y $low_three
+set decode_high [take_spare nor2_2]
+set high_three [new_net stepping_address_high]
+join_pin $decode_high A $high_two_n
+join_pin $decode_high B $address3
+join_pin $decode_high Y $high_three
 
-set decode [take_spare nor2_2]
+set decode_n [take_spare nand2_2]
+set address_7_n [new_net stepping_address_7_n]
+join_pin $decode_n A $high_three
+join_pin $decode_n B $address0
+join_pin $decode_n Y $address_7_n
+
+set decode [take_spare inv_2]
 set address_7 [new_net stepping_address_7]
-join_pin $decode A $low_three
-join_pin $decode B $address3
+join_pin $decode A $address_7_n
 join_pin $decode Y $address_7
 
 # code bits into the register read
@@ -179,12 +184,17 @@ proc nodes_above_margin {name} {
     return $found
 }
 
+# The incremental router takes up only nets whose pins changed, so each net has one pin taken off
+# and put back.
 proc reroute {nets} {
     global_route -start_incremental
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
     }
     global_route -end_incremental
     detailed_route -output_drc [report_file ${::stage}_drc.rpt] -droute_end_iter 64 -verbose 1
