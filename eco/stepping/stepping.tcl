@@ -117,8 +117,10 @@ join_pin $decode Y $address_7
 
 # code bits into the register read
 # 0x00B1 sets bits 0, 4, 5 and 7. Each D pin leaves its net for an OR of that net and the
-# decode, as a mux2 (select and data 1 on the decode) or as a nor2 and an inverter.
-set spare_types {0 mux2_2 4 mux2_2 5 nor2_2 7 nor2_2}
+# decode, as a mux2 (select and data 1 on the decode) or as a nor2 and an inverter. The mapping
+# below is the one of three tried whose route left every D pin below the antenna margin; the
+# others left a met3 piece at a D pin that reached its driver only over met4.
+set spare_types {0 nor2_2 4 nor2_2 5 mux2_2 7 mux2_2}
 foreach {bit type} $spare_types {
     set flop [$block findInst "u_config\\/register_s2\\\[$bit\\\]"]
     if {$flop eq "NULL"} {
@@ -163,7 +165,6 @@ foreach cell $taken {
 puts "stepping: [llength $taken] spares taken, [llength $changed_nets] nets to route"
 global_route -end_incremental -congestion_report_file [report_file ${stage}_congestion.rpt]
 detailed_route -output_drc [report_file ${stage}_drc.rpt] -droute_end_iter 64 -verbose 1
-
 # antennas
 # No cell may be added, so the round driver's diode insertion is not used. A node above the
 # margin is first rerouted with its net starting one layer above the node's, which moves the
