@@ -10,3 +10,4 @@ flat sky130 block that answers every calorimeter cluster with one trigger word.
 - `Timing margins <timing.rst>`_: slack by mode and corner, worst paths, clock trees
 - `Verification plan <verification.rst>`_
 - `Design review <design_review.rst>`_
+- `Releases <releases.rst>`_: what each release changed, its run, verdicts and hashes

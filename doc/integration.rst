@@ -8,14 +8,15 @@ ECO rounds on the frozen 75 MHz layout. Both revisions therefore share the outli
 macros, power grid, clock tree and flip-flops, and differ only in standard cells that were
 resized, added or removed (at most 3% of them). The ports, formats, registers and reset
 behaviour are given in the Interface, and the floorplan and clocking in the Plan. Revision B of
-the second stepping adds one register by a functional ECO on the 78 MHz layout (see Revision B
-below).
+the second stepping adds one register by a functional ECO on the 78 MHz layout and carries spare
+cells, and revision B1 adds a read-only code by a metal-only change (see the sections below).
 
 Views
 -----
 
-``make views`` builds the views of the three layouts from the final databases, into
-``build/handoff/ptc_75/``, ``build/handoff/ptc_78/`` and ``build/handoff/ptc_78b/``. They are not
+``make views`` builds the views of the four layouts from the final databases, into
+``build/handoff/ptc_75/``, ``build/handoff/ptc_78/``, ``build/handoff/ptc_78b/`` and
+``build/handoff/ptc_78b1/``. They are not
 kept in the repository.
 
 =============================== ==================================================================
@@ -190,6 +191,30 @@ drop-in replacement of that revision:
 - Power on the sustained workload is 107.19 mW at ss, 0.15 mW above release 1.2's 78 MHz layout.
 - ``make views`` writes its views into ``build/handoff/ptc_78b/``, with the same files as the
   other revisions.
+
+Spare cells and revision B1
+---------------------------
+
+Revision B's layout carries 56 groups of spare gates (764 cells, Plan, Spare cells) for fixes
+that change metal masks only. For the chip they are invisible: every input is tied low by its
+group's ``conb_1``, every output is open, and none is on a clock net or scan chain, so they never
+toggle and the ports, timing, clock trees, chains and power of revision B are as before. A later
+fix can use inverters, NAND, NOR, mux, XOR and buffer gates and diodes near the configuration
+registers, the cluster input and the trigger output or on a 200 um grid, but no register, so a
+fix that needs a flip-flop is an all-layer change.
+
+Revision B1 (``ptc_78b1``) is revision B with STEPPING at address 7 (Interface, Revision B1),
+made from eight of those spares by a metal-only change (Plan, Revision B1). It is a drop-in
+replacement of revision B:
+
+- The masks that change are mcon and the metal and via layers above it, as ``make mask-list``
+  lists them from the two GDS files. Every mask below mcon, li1 included, is identical.
+- Cells, places, fill, outline, pins, pin order and the clock trees are those of revision B,
+  which sign-off's frozen check holds (``base_layers``).
+- The scan chains and their order are revision B's (``build/ptc_78b/reports/scan_chains.rpt``).
+- Software that reads address 7 gets 0x00B1 on revision B1 and 0 on revisions A and B. Nothing
+  else differs at the ports.
+- ``make views`` writes its views into ``build/handoff/ptc_78b1/``.
 
 Macros
 ------

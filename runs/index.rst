@@ -86,6 +86,9 @@ release 1.0's and 1.2's byte for byte, and the key_min row is revision B, releas
 layout after the functional ECO that adds KEY_MIN (ECO rounds of the 78 MHz revision, Revision
 B). Seven working-checkout starts of that stage came before it, five of which routed; their causes and fixes are in that
 record, and the last (at e9f3424) gave the DEF, netlist and GDS that run14 repeated.
+run15 is the fresh-clone run of release 1.4 at commit f382eb2, which adds the spare cells to
+revision B and revision B1's metal-only change; the stages and trials that led to it are in the
+record of the ECO rounds (Spare cells in revision B, Revision B1).
 
 Records:
 
@@ -102,5 +105,6 @@ Records:
 - `run12, release 1.1 rebuilt from a fresh clone after the fourth power approach <run12.rst>`_
 - `run13, release 1.2, the antenna margin back on the 78 MHz revision <run13.rst>`_
 - `run14, release 1.3, revision B of the second stepping <run14.rst>`_
+- `run15, release 1.4, spare cells in revision B and revision B1 <run15.rst>`_
 - `ECO rounds of the 78 MHz revision <eco.rst>`_
 - `Power of the 78 MHz revision <power.rst>`_

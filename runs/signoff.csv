@@ -49,3 +49,20 @@ ptc_78b,setup_slack_ns,0.239426
 ptc_78b,synth_cells,43305
 ptc_78b,timed_endpoints,20894
 ptc_78b,wire_length_um,2.57765e+06
+ptc_78b1,bench_cluster_rate_pct,100
+ptc_78b1,bench_latency_cycles,9
+ptc_78b1,cell_area_um2,481910
+ptc_78b1,core_area_um2,4.0695e+06
+ptc_78b1,die_area_um2,4.12265e+06
+ptc_78b1,die_aspect,1.5
+ptc_78b1,eco_cells_touched_pct,0
+ptc_78b1,excepted_endpoints,524
+ptc_78b1,exceptions,12
+ptc_78b1,hold_slack_ns,0.056016
+ptc_78b1,max_delays_ns,91.153
+ptc_78b1,period_ns,12.82
+ptc_78b1,power_mw,107.199
+ptc_78b1,setup_slack_ns,0.239422
+ptc_78b1,synth_cells,43313
+ptc_78b1,timed_endpoints,20894
+ptc_78b1,wire_length_um,2.57866e+06
