@@ -320,7 +320,8 @@ the second plan review's S1 to S4 above.
      - The groups hold no flip-flop, and a later fix that needs a register stays an all-layer
        change (Plan, Spare cells). One group was tried first on a copy of the database with
        sign-off's logic, timing and routing checks.
-     - sign-off of ``ptc_78b`` and ``ptc_78b1``; the trial group's run (runs/eco.rst, Spare cells)
+     - sign-off of ``ptc_78b`` and ``ptc_78b1``; the trial group's run (ECO rounds of the 78 MHz
+       revision, Spare cells in revision B)
    * - S2
      - A spare ``conb_1`` dropped into a free site with no padding can sit beside a spare
        ``nand2`` in a three-site gap and break npc.2 in the all-layer base.

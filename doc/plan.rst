@@ -668,8 +668,9 @@ names start with ``spare_``: ``spare_g01`` to ``spare_g50`` on the grid and ``sp
 Revision B's functional budget stays 300 cells for the patch. ``checks/eco_cells.py`` holds the
 patch to 300 and the spares to their planned 764, each apart. Sign-off counts every added cell
 but the antenna diodes in ``cells_added``, spares included, and its frozen table's exceptions do
-not take them out (the trial group showed it, see runs/eco.rst). Its goal for ``ptc_78b`` is
-therefore the patch's 300 plus the 616 spares that its count sees (764 less 148 diodes), 916.
+not take them out, as the trial group showed (ECO rounds of the 78 MHz revision, Spare cells in
+revision B). Its goal for ``ptc_78b`` is therefore the patch's 300 plus the 616 spares that its
+count sees (764 less 148 diodes), 916.
 
 Revision B1
 -----------
