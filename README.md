@@ -17,17 +17,18 @@ The routed 75 MHz layout of run7 (`make pictures`). Clock trees alone: [core](ru
 
 The 75 MHz figures come from run7 (commit d30ea87) and the 78 MHz figures from run13 (commit
 8f315bc). Revision B's (with its spare cells) and revision B1's come from the working checkout at
-8626b53 on 8 threads, which sign-off and our checks judged (runs/eco.rst, Spare cells in revision
-B and Revision B1); where a row names run14, the figure is release 1.3's layout without spares.
+8626b53 on 8 threads, whose layouts run15 repeated byte for byte (runs/eco.rst, Spare cells in
+revision B and Revision B1); where a row names run14, the figure is release 1.3's layout without
+spares.
 
 | Target | Specification | 75 MHz (`ptc`) | 78 MHz (`ptc_78`) | Revision B (`ptc_78b`) | Revision B1 (`ptc_78b1`) |
 |---|---|---|---|---|---|
 | Core clock | 13.333 ns, 12.820 ns; slack >= 0 | WNS +0.569 ns | WNS +0.238 ns | WNS +0.239 ns | WNS +0.239 ns |
 | Hold | >= 0 | +0.031 ns at ff | +0.056 ns at ff | +0.056 ns at ff | +0.056 ns at ff, func and shift |
-| Scan shift | 40 ns | WNS +7.269 ns | +7.272 ns | +7.133 ns (run14) | +7.132 ns |
+| Scan shift | 40 ns | WNS +7.269 ns | +7.272 ns | +7.129 ns (run15) | +7.132 ns |
 | Core clock tree | 3.5 ns insertion, 0.7 ns skew at ss | 3.304 ns, 0.463 ns | 3.289 ns, 0.454 ns | 3.275 ns, 0.440 ns | 3.274 ns, 0.440 ns |
 | Link clock tree | the same | 2.602 ns, 0.432 ns | 2.592 ns, 0.443 ns | 2.591 ns, 0.442 ns | 2.591 ns, 0.442 ns |
-| Clock-pin slew | 150 ps at tt | 127.1 ps | 127.7 ps | 130.1 ps (run14) | 131.2 ps |
+| Clock-pin slew | 150 ps at tt | 127.1 ps | 127.7 ps | 130.2 ps (run15) | 131.2 ps |
 | Slew, capacitance | 0.75 ns, Liberty | 0 pins over (worst 0.577 ns, SRAM pin) | 0 pins over (worst 0.641 ns, SRAM pin) | 0 pins over | 0 pins over |
 | Port budgets left | cluster 45%, trigger 50%, hit link 10.0 ns | +2.974 ns, +4.365 ns | +1.592 ns, +3.707 ns | +1.595 ns, +3.716 ns (run14) | +1.595 ns, +3.715 ns |
 | ECO cells touched | at most 3% (revision B: 300 cells; B1: none) | - | 1,554 (2.94%) | 160 of 300, and 764 spare cells | 0 cells, 22 nets rerouted (at most 100) |
@@ -51,14 +52,18 @@ power split in [doc/integration.rst](doc/integration.rst) and the ECO counts in
 
 ## Current release
 
-Release 1.4 is commit f382eb2. It adds 56 groups of spare cells (764 cells) to revision B
-(`ptc_78b`), whose layout is the second stepping's all-layer tapeout, and revision B1
-(`ptc_78b1`), which reads the STEPPING code 0x00B1 at address 7 and is made from nine of those
-spares by a change in mcon and the metal layers above it alone. `ptc` and `ptc_78` stay as released.
-run15, a fresh clone at that commit with an empty build folder, runs `make signoff THREADS=8`,
-`make views` and the release checks ([runs/run15.rst](runs/run15.rst)). Release 1.3 (commit
-551519a, run14) is the last release with a complete record; earlier releases and what each
-changed are in [doc/releases.rst](doc/releases.rst).
+Release 1.4 is made at commit f382eb2 but not yet complete. It adds 56 groups of spare cells (764
+cells) to revision B (`ptc_78b`), whose layout is the second stepping's all-layer tapeout, and
+revision B1 (`ptc_78b1`), which reads the STEPPING code 0x00B1 at address 7 and is made from
+nine of those spares by a change in mcon and the metal layers above it alone. In run15, a fresh
+clone at that commit with an empty build folder, `make signoff THREADS=8` took 2 h 37 min and
+gave SIGNOFF PASS for `ptc` and SIGNOFF OPEN for `ptc_78` and `ptc_78b` on the pending power goal
+alone, with release 1.0's and 1.2's databases and GDS for the first two. `ptc_78b1` passed 30
+checks and was open on the power goal, but failed the record check, because its rows in
+runs/signoff.csv were committed after f382eb2. Every own check and the mask list passed and
+failed its bad input ([runs/run15.rst](runs/run15.rst)). A release run at a commit with those
+rows, `make views` and the release checks remain. Release 1.3 (commit 551519a, run14) is the last
+complete release; the history is in [doc/releases.rst](doc/releases.rst).
 
 ## Open
 
