@@ -58,8 +58,9 @@ and the metal and via layers above it change. ``ptc`` and ``ptc_78`` are unchang
 run15 (run record run15) built it from a fresh clone: ``ptc`` SIGNOFF PASS and ``ptc_78`` and
 ``ptc_78b`` SIGNOFF OPEN on the power goal alone, with ``ptc`` and ``ptc_78`` byte for byte as
 released. ``ptc_78b1`` passed 30 checks and was open on the power goal, but failed the record
-check, since its rows were committed after f382eb2, so the release is not complete: a release
-run at a later commit, the views and the release checks remain.
+check, since its rows were committed after f382eb2, so the release is not complete. ``make
+views`` built all four layouts' views; a release run at a later commit and the release checks
+remain.
 
 Release 1.3
 -----------

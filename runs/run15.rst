@@ -85,10 +85,17 @@ failing) and the mask list (mcon, met1 to met4 and their vias on revision B1; re
 the 78 MHz layout failing). ``make signoff`` took 9,411 s (2 h 37 min) and exited 2, on
 ``ptc_78b1``'s verdict alone.
 
+Views
+-----
+
+``make views THREADS=8`` exited 0 at 19:43 UTC. It wrote the views of the four layouts, revision
+B1's into ``build/handoff/ptc_78b1/`` (GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF and
+SDC), and the chip-level model check passed on all twelve models and failed on the raw one, as
+it must.
+
 Not done in this run
 --------------------
 
-``make views`` was still running when this record was written, and the release checks
-(``signoff run --release``, one configuration at a time) were not run. Both, and a fresh-clone
-``make signoff`` at a commit that holds ``ptc_78b1``'s rows in runs/signoff.csv, remain for the
-next release run.
+The release checks (``signoff run --release``, one configuration at a time) were not run. They,
+and a fresh-clone ``make signoff`` at a commit that holds ``ptc_78b1``'s rows in
+runs/signoff.csv, remain for the next release run.

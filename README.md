@@ -61,8 +61,8 @@ gave SIGNOFF PASS for `ptc` and SIGNOFF OPEN for `ptc_78` and `ptc_78b` on the p
 alone, with release 1.0's and 1.2's databases and GDS for the first two. `ptc_78b1` passed 30
 checks and was open on the power goal, but failed the record check, because its rows in
 runs/signoff.csv were committed after f382eb2. Every own check and the mask list passed and
-failed its bad input ([runs/run15.rst](runs/run15.rst)). A release run at a commit with those
-rows, `make views` and the release checks remain. Release 1.3 (commit 551519a, run14) is the last
+failed its bad input, and `make views` built the four layouts' views ([runs/run15.rst](runs/run15.rst)).
+A release run at a commit with those rows and the release checks remain. Release 1.3 (commit 551519a, run14) is the last
 complete release; the history is in [doc/releases.rst](doc/releases.rst).
 
 ## Open
