@@ -162,11 +162,11 @@ Addr  Name         Acc  Reset    Content
 ===== ============ ==== ======== ==============================================================
 
 Writes to read-only addresses are ignored. LINK_STATUS and LINK_GAPS show link state through the
-core's synchronizers, so they lag the link by up to three core cycles. The tags and the gap count
-in them are exact only while live reads 1 and has done so for three core cycles; after a tag gap
-or a link reset they may read a mixed value until live rises again. The core reset clears
-CLUSTERS and NOT_READY and restores ROAD_MASK and ENERGY_MIN, and KEY_MIN on revisions B and B1.
-It keeps the road bank.
+core's synchronizers, so a read accepted on edge k shows the link as it was at most three core
+cycles before edge k. The tags and the gap count in them are exact only while live reads 1 and
+has done so for three core cycles; after a tag gap or a link reset they may read a mixed value
+until live rises again. The core reset clears CLUSTERS and NOT_READY and restores ROAD_MASK and
+ENERGY_MIN, and KEY_MIN on revisions B and B1. It keeps the road bank.
 
 Revision B: the minimum key
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,6 +256,10 @@ The core judges a cluster with tag t on the edge after its acceptance, with ``ag
 mod 256`` and ``span = (last - first) mod 256``:
 
     ready = live and age <= 250 and (full or age <= span)
+
+From four link cycles and three core cycles after a crossing's acceptance, clusters of its tag
+are judged against it. A cluster accepted earlier may be judged against the previous crossing of
+that tag, and is then classified from its strips when ready.
 
 Clusters that are not ready score nothing and carry the not-ready flag. The reasons for the
 figures 250, 2, 6 and 251 are derived in the plan, under Clock domain crossing.

@@ -11,16 +11,16 @@ build it, with the floorplan and clocking, and it derives the main sizes and mar
 The block is one flat level named ``ptc`` in sky130, with sky130hd standard cells and eight
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. It is signed off at 75 MHz and then taken to
 78 MHz by timing ECO rounds on the frozen layout. We keep it flat because the two critical
-structures, the back window broadcast to all 16 road units and the 512 candidates that converge
+structures, the back window broadcast to all 12 road units and the 384 candidates that converge
 on the sorter, would cross any partition line that could be drawn.
 
 The hit link writes each crossing (64 front and 64 back strips) into the strip buffer, four
 macros that hold 256 crossings and also form the clock crossing from ``clk_link`` to
 ``clk_core``. A cluster's tag reads the strip buffer and its position reads the road bank, four
 more macros that hold 16 roads of one byte at each of 256 positions. The window unit aligns 32
-front strips with the 55 back strips that can match them. Each of the 16 road units shifts and
-widens the back window by its road and scores all 32 bins, and the sorter reduces the 512
-candidates to a winner, first in one lane per road and then in a 16 to 1 merge.
+front strips with a back window of 55 strips. Each of the 12 road units shifts and widens the
+back window by its road and scores all 32 bins, and the sorter reduces the 384 candidates to a
+winner, first in one lane per road and then in a 12 to 1 merge.
 
 Units
 -----
@@ -66,12 +66,12 @@ Units
      - core
      - window start, 32 front strips, 55 back strips
      - 900
-   * - Road unit (x16)
+   * - Road unit (x12)
      - ``ptc_road_unit``
      - core
      - shift by the road offset, width mask, 32 bin keys
      - 16 x 1,200
-   * - Sorter lane (x16)
+   * - Sorter lane (x12)
      - ``ptc_sort_lane``
      - core
      - 32 to 1 by key with a tie flag, placed beside its road unit
@@ -79,7 +79,7 @@ Units
    * - Merge
      - ``ptc_sort_merge``
      - core
-     - 16 to 1 by key, ambiguity
+     - 12 to 1 by key, ambiguity
      - 800
    * - Sorter
      - ``ptc_sorter``
@@ -295,7 +295,7 @@ with the tags after last, which the guard of (d) already covers.
 
 The bench cannot predict the synchronized live bit to the cycle and checks readiness in two
 parts. A word flagged ready must carry the classification of the last completed write of its
-tag, and no later write to that entry may have started before the lookup. A word must be flagged
+tag, and no later write may reach that entry before its read ends. A word must be flagged
 ready when the cluster is well inside the window, that is, live rose and the write of the tag
 showed in last more than 3 core periods before the acceptance, and the age is at most 250. It
 must be flagged not ready when the cluster is clearly outside: no start yet, the link in reset,
@@ -342,11 +342,13 @@ still active, some address bits change and the write lands on a wrong position, 
 road bank must keep its contents through a core reset. The address, data and mask registers
 therefore have no reset, and their load enable must not depend on any register with an
 asynchronous reset. The road bank loads them on each configuration word offered on the port,
-without ``clu_ready``, and the strip buffer must do the same with each crossing offered. Only
-the chip select is cleared, by the domain's synchronized chain (see Clocks, resets and modes).
-The select is a single bit. When a reset catches it in its setup window it settles within the
-cycle, and the write either completes with the registered address or does not happen. While
-``test_mode`` is high both selects of all macros are held off.
+without ``clu_ready``. The strip buffer loads them on link edge 2 of each accepted crossing,
+from valid bits that only the synchronized chain clears, so the asynchronous ``hit_ready``
+decides a single bit a cycle before the load. Only the chip select is cleared, by the domain's
+synchronized chain (see Clocks, resets and modes). The select is a single bit. When a reset
+catches it in its setup window it settles within the cycle, and the write either completes with
+the registered address or does not happen. While ``test_mode`` is high both selects of all
+macros are held off.
 
 Floorplan
 ---------
